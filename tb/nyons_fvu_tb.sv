@@ -181,6 +181,7 @@ module nyons_fvu_tb;
   longint reset_rise = 0;       // first edge that samples rst_n high again
   longint axi_reset_fall = 1;
   longint axi_reset_rise = 0;
+  longint axi_window_start = 0; // the AXI monitor stands aside from here; 0 at power-up
   int reset_hold = 0;           // cycles left with rst_n low
   int resets_done = 0;
 
@@ -199,7 +200,14 @@ module nyons_fvu_tb;
   endfunction
 
   function automatic bit in_axi_reset_window(longint c);
-    return c >= axi_reset_fall && (axi_reset_rise <= axi_reset_fall || c <= axi_reset_rise + 10);
+    return c >= axi_window_start && (axi_reset_rise <= axi_reset_fall || c <= axi_reset_rise + 10);
+  endfunction
+
+  // The divider's phase register and the gate's latch power up unknown, so edge 1 may or may not
+  // clock the AXI domain. Count the power-up reset from the first AXI edge at or after edge 2,
+  // which follows the axi_phase driven here; an extra edge 1 only makes the reset act earlier.
+  function automatic longint power_up_axi_reset_fall();
+    return next_axi_edge(2);
   endfunction
 
   // SHADOW REGISTERS
@@ -1063,6 +1071,7 @@ module nyons_fvu_tb;
     rst_n = 0;
     reset_fall = n + 1;
     axi_reset_fall = next_axi_edge(n + 1);
+    axi_window_start = axi_reset_fall;
     reset_rise = 0;
     axi_reset_rise = 0;
     reset_hold = length;
@@ -1420,7 +1429,8 @@ module nyons_fvu_tb;
 
   task automatic initial_reset(int length);
     reset_fall = 1;
-    axi_reset_fall = next_axi_edge(1);
+    axi_reset_fall = power_up_axi_reset_fall();
+    axi_window_start = 0;
     reset_hold = length;
     rst_n = 0;
     wait_cycles(length + 12);
