@@ -57,7 +57,7 @@ REPORT_SCRIPTS = $(addprefix flow/,load.tcl report.tcl report_timing.tcl)
 .PHONY: synth floorplan global_place place report ci-flow check-floorplan
 
 synth:
-	$(call stage,synth,$(VERILOG_FILES) design.json flow/config.mk $(SDC_FILE),\
+	$(call stage,synth,$(VERILOG_FILES) design.json flow/config.mk $(SDC_FILE) flow/synth_canonicalize.tcl,\
 	  echo "  yosys"; $(ORFS) clean_synth > /dev/null && \
 	  $(ORFS) synth > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }; \
 	  mkdir -p $(OUT)/synth && \

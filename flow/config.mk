@@ -5,6 +5,7 @@ export PLATFORM = asap7
 export VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SDC_FILE = flow/nyons_fvu.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = flow/synth_canonicalize.tcl
 
 MACROS = fakeram_256x128 fakeram7_256x256 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
