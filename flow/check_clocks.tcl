@@ -33,6 +33,13 @@ if {[catch {read_spef $spef} message]} {
   exit 1
 }
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which
+# leaves every gated register of shift mode without an arrival. The gates are open in shift
+# and their clock arc is the same with the enable free, so the hold is lifted for this count.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 sta::worst_slack_cmd max
 
 # Arrivals of the rising edge of one clock at a pin, in ps, as {early late}, or {} if none
