@@ -74,9 +74,8 @@ proc buffer_tree {net size cell} {
   puts "[$net getName]: $buffers buffers in $level levels"
 }
 
-# The limit is below 128 because func timing holds the BIST select, which leaves the test
-# multiplexer term of each wrapper constant and so outside repair_design, while in bist mode
-# that one term drives all 128 or 256 data inputs of its macro.
+# The limit is below 128 because in bist mode one term of each wrapper's test multiplexers
+# drives all 128 or 256 data inputs of its macro.
 set fanout_limit 100
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $fanout_limit} {
@@ -86,8 +85,13 @@ foreach net [$block getNets] {
 global_connect
 
 # ELECTRICAL REPAIR
+# repair_design leaves a constant net alone, and the flow holds test_mode, whose net reaches
+# every clock gate's test enable and is judged for slew in every mode. It is freed for this
+# repair only.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,8 +1,8 @@
 # Times in ps, capacitances in fF.
 
 # MODE
-# The flow leaves SIGNOFF_MODE unset: it times the func clocks with scan_en free, so that
-# repair also sees the scan paths at the core period.
+# The flow leaves SIGNOFF_MODE unset: it times the func clocks with scan_en and the BIST select
+# free, so that repair also sees the scan and BIST paths at the core period.
 set in_flow [expr {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq ""}]
 set mode [expr {$in_flow ? "func" : $::env(SIGNOFF_MODE)}]
 if {$mode ni {func bist shift}} {
@@ -63,9 +63,11 @@ switch $mode {
     if {!$in_flow} {
       # Functional mode: no scan shift.
       set_case_analysis 0 [get_ports scan_en]
+      # Functional mode: the macros take the core's inputs, not the BIST bundle.
+      set_case_analysis [expr {$bist_select_inverted ? 1 : 0}] $bist_select_pin
     }
-    # Functional mode: the macros take the core's inputs, not the BIST bundle.
-    set_case_analysis [expr {$bist_select_inverted ? 1 : 0}] $bist_select_pin
+    # The flow leaves the BIST select free, so that repair also sees the BIST bundle's paths
+    # into the macros, which bist mode times at the core period.
   }
   bist {
     # BIST mode: no scan shift, clock gates and resets under functional control.
