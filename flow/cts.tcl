@@ -235,11 +235,29 @@ foreach inst $chains {
 }
 puts "delay buffers removed: [llength $chains]"
 
-# GATES ON THEIR TILE'S DRIVER
-# The gate and its tree then stand for the root and leaf levels of the tile's register tree.
+# GATES ON BUFFERS OF THEIR OWN
+# Each gate hangs on a buffer of its own, so that the tile nets drive buffers only. A net
+# that drives a clock pin counts as a leaf net and is routed on the signal layers: in r11 a
+# tile net carrying gates reached 99 fF and its gates ended 150 ps late. The capture gates
+# take the net in front of the tile driver, so that their flip-flops, whose D pins the macro
+# read data drive with no cell between, are clocked early rather than late against the
+# macro. The AXI divider's gate goes there too, since axi_clk has no margin.
+set gate_inputs {}
+set early_gates {}
+set index 0
 foreach iterm $gate_clock_pins {
+  set gate [$iterm getInst]
+  set tile_net [dict get $tile_nets [dict get $gate_tile $iterm]]
+  set source $tile_net
+  if {[regexp {u_capture_gate|^u_clock_divider} [$gate getName]]} {
+    set source [[[[$tile_net getFirstOutput] getInst] findITerm A] getNet]
+    lappend early_gates $iterm
+  }
   $iterm disconnect
-  $iterm connect [dict get $tile_nets [dict get $gate_tile $iterm]]
+  lassign [$gate getLocation] x y
+  $iterm connect [clock_buffer clk_gate_$index BUFx6f_ASAP7_75t_SL $source $x $y]
+  dict set gate_inputs $iterm [[$block findInst clk_gate_${index}_buffer] findITerm A]
+  incr index
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -316,9 +334,10 @@ proc move_pin {pin output} {
 }
 
 # GATE BALANCE
-# A gated branch that ends more than 20 ps after the ungated flip-flops' mean moves one level
-# up, onto the net in front of its tile's driver; one that ends more than 20 ps early moves
-# onto a leaf buffer of its tile's tree.
+# A gated branch that ends more than 20 ps after the ungated flip-flops' mean moves its buffer
+# one level up the H-tree, in up to three rounds, but no higher than level 2; one that ends
+# more than 20 ps early moves it onto a leaf buffer of its tile's tree. The early gates stay
+# where they are.
 update_arrivals
 set ungated_sinks {}
 foreach tile $used_tiles {
@@ -326,39 +345,56 @@ foreach tile $used_tiles {
 }
 set ungated [mean_arrival $ungated_sinks clk]
 puts [format "ungated flip-flops: mean arrival %.1f ps at the slow corner" $ungated]
-set moves {}
-foreach pin $gate_clock_pins {
-  set gate [$pin getInst]
-  set clock [expr {[[[$gate findITerm GCLK] getNet] getName] eq "axi_clk" ? "axi_clk" : "clk"}]
-  set gated [mean_arrival [lindex [tree_walk [[$gate findITerm GCLK] getNet]] 1] $clock]
-  set error [expr {$gated - $ungated}]
-  set tile_net [dict get $tile_nets [dict get $gate_tile $pin]]
-  set move ""
-  if {$error > 20.0} {
-    set move [[[[$tile_net getFirstOutput] getInst] findITerm A] getNet]
-  } elseif {$error < -20.0} {
-    lassign [$pin getAvgXY] - pin_x pin_y
-    set best ""
-    foreach output [lindex [tree_walk $tile_net] 0] {
-      lassign [[$output getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance [$output getNet]]
+for {set round 0} {$round < 3} {incr round} {
+  set moves {}
+  foreach pin $gate_clock_pins {
+    if {[lsearch -exact $early_gates $pin] >= 0} {
+      continue
+    }
+    set gate [$pin getInst]
+    set clock [expr {[[[$gate findITerm GCLK] getNet] getName] eq "axi_clk" ? "axi_clk" : "clk"}]
+    set gated [mean_arrival [lindex [tree_walk [[$gate findITerm GCLK] getNet]] 1] $clock]
+    set error [expr {$gated - $ungated}]
+    set input [dict get $gate_inputs $pin]
+    set tile_net [dict get $tile_nets [dict get $gate_tile $pin]]
+    set move ""
+    if {$error > 20.0} {
+      set driver [[[$input getNet] getFirstOutput] getInst]
+      if {[regexp {^clk_htree_[3-5]_} [$driver getName]]} {
+        set move [[$driver findITerm A] getNet]
+      }
+    } elseif {$error < -20.0 && $round == 0} {
+      lassign [$pin getAvgXY] - pin_x pin_y
+      set best ""
+      foreach output [lindex [tree_walk $tile_net] 0] {
+        if {[string match clk_gate_* [[$output getInst] getName]]} {
+          continue
+        }
+        lassign [[$output getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [$output getNet]]
+        }
+      }
+      if {$best ne ""} {
+        set move [lindex $best 1]
       }
     }
-    if {$best ne ""} {
-      set move [lindex $best 1]
+    puts [format "round %d, %s: gated flip-flops %.1f ps from the mean%s" $round [$gate getName] $error \
+      [expr {$move eq "" ? "" : ", moved to [$move getName]"}]]
+    if {$move ne ""} {
+      lappend moves $input $move
     }
   }
-  puts [format "%s: gated flip-flops %.1f ps from the mean%s" [$gate getName] $error \
-    [expr {$move eq "" ? "" : ", moved to [$move getName]"}]]
-  if {$move ne ""} {
-    lappend moves $pin $move
+  foreach {pin net} $moves {
+    $pin disconnect
+    $pin connect $net
   }
-}
-foreach {pin net} $moves {
-  $pin disconnect
-  $pin connect $net
+  if {![llength $moves]} {
+    break
+  }
+  estimate_parasitics -placement
+  update_arrivals
 }
 estimate_parasitics -placement
 update_arrivals
@@ -387,15 +423,33 @@ proc shortfall {deficit macro} {
   expr {[dict exists $deficit $macro] ? [dict get $deficit $macro] : 0.0}
 }
 
-# Only the tiles' drivers and trees are candidates: a macro on the trunk or an inner node of
-# the H-tree loaded that node with a long wire and put 110 ps of spread between the tiles.
+# Only the tiles' trees and the two H-tree levels above the tiles are candidates: a macro on
+# the trunk or an inner node of the H-tree loaded that node with a long wire and put 110 ps of
+# spread between the tiles.
 set drivers {}
 foreach driver [driver_table $trunk_end fast] {
   set name [[[lindex $driver 0] getInst] getName]
-  if {![string match clk_trunk_* $name] && ![regexp {^clk_htree_[0-4]_} $name]} {
+  if {![regexp {^clk_trunk_|^clk_htree_[0-2]_|^clk_gate_} $name]} {
     lappend drivers $driver
   }
 }
+
+# Each macro clock pin gets a buffer of its own beside it, for the same reason as the gates,
+# and that buffer's input is what moves between drivers.
+set macro_inputs {}
+set index 0
+foreach pin $macro_clock_pins {
+  lassign [$pin getAvgXY] - pin_x pin_y
+  set net [odb::dbNet_create $block clk_macro_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] clk_macro_${index}_buffer]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  place_centre $buffer $pin_x $pin_y
+  dict set macro_inputs $pin [$buffer findITerm A]
+  incr index
+}
+set buffer_delay 10.0
 set deficit {}
 for {set pass 0} {$pass < 2} {incr pass} {
   foreach pin $macro_clock_pins {
@@ -407,7 +461,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       foreach driver $drivers {
         lassign $driver output x y arrival
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set estimate [expr {$arrival + $wire_delay * $distance}]
+        set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
         if {$distance > $radius || $estimate > $target} {
           continue
         }
@@ -424,7 +478,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         foreach driver $drivers {
           lassign $driver output x y arrival
           set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-          set estimate [expr {$arrival + $wire_delay * $distance}]
+          set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
           if {$distance <= $radius && ($best eq "" || $estimate < [lindex $best 3])} {
             set best [list 0 $output $distance $estimate]
           }
@@ -436,7 +490,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       puts "no driver of the clock tree near [$macro getName] reaches it by $target ps: the earliest within reach"
     }
     lassign $best cost output distance estimate
-    move_pin $pin $output
+    move_pin [dict get $macro_inputs $pin] $output
     puts [format "%s: on %s, %.0f um away, %.1f ps at the fast corner against a target of %.1f" \
       [$macro getName] [[$output getInst] getName] $distance $estimate $target]
   }
