@@ -1637,7 +1637,7 @@ module nyons_fvu_tb;
     // one stuck bit in every macro, moved through each 16-bit group of the word, at 1 and at 0
     for (int level = 1; level >= 0; level--)
       for (int group = 0; group < 16; group++) begin
-        int bit_index = 16 * group + (5 * group + 7 * level) % 16;
+        int bit_index = 16 * group + 5 * (group + level) % 16;
         fvu_tb_pkg::corrupt_all(bit_index, level[0]);
         run_bist('1, $sformatf("BIST with bit %0d of every macro stuck at %0d", bit_index, level), cycles_taken, 0);
       end
@@ -2072,10 +2072,34 @@ module nyons_fvu_tb;
              f.limit_violations(QUARTER), f.limit_violations(HALF));
   endtask
 
+  // R0 macros of the half lines with a pixel whose window column 2 takes the last pixel of the
+  // word before the window's word, after the window came back into its word from the next one,
+  // and whose window rows all lie below R0. The capture register then holds the word before, and
+  // R0's macro reads it while its ring neighbour is unreadable.
+  function automatic logic [7:0] half_back_macros(fvu_frame f);
+    logic [7:0] macros = '0;
+    for (int y = 0; y < f.cfg.v_active; y++) begin
+      int r0 = f.first_row(HALF, y);
+      int word = clamp(f.source_col(HALF, 0, y), 0, 1439) >> 3;
+      bit came_back = 0;
+      for (int x = 1; x < f.cfg.h_active; x++) begin
+        int col = f.source_col(HALF, x, y);
+        int next_word = clamp(col, 0, 1439) >> 3;
+        if (came_back && clamp(col + 1, 0, 1439) == 8 * word - 1 && f.source_row(HALF, x, y) + 2 < r0 &&
+            f.half_weight(x, y) != 0 && f.inset_weight(x, y) != 32'hFFFF)
+          macros[r0 % 8] = 1'b1;
+        if (next_word != word) came_back = next_word < word;
+        word = next_word;
+      end
+    end
+    return macros;
+  endfunction
+
   task automatic test_warp_limit();
     registers_t wide = make_registers(2880, 2, 16, 3, 1, 16, 'h40, 32'h0800_0020, 32'h0400_0040);
     registers_t covered = make_registers(1439, 2, 16, 4, 1, 12, 'h40, 32'h0800_0020, 32'hFFFF_0001);
     registers_t bump = make_registers(1440, 12, 16, 8, 1, 12, 'h40, 32'h0800_0020, 32'h0400_0040);
+    registers_t back = make_registers(1440, 16, 16, 90, 1, 11, 'h40, 32'h0800_0020, 32'h2000_0008);
     radial_table t;
     fvu_frame f;
     initial_reset(20);
@@ -2119,6 +2143,23 @@ module nyons_fvu_tb;
     run_one(bump, 720, 712, t, 0);
     if (!predicted_range[1]) fail("bench: the bump frame replaces no half row");
     check_range_events("half rows below the probes");
+
+    // A half scale that falls by 76 an index past index 225 takes the half column back over whole
+    // words on both sides of the gaze, with the window rows below R0, and sixteen lines take R0
+    // through every macro of the ring. Shift 11 keeps some indices there one pixel wide, without
+    // which the column cannot step back by two from a word's first pixel. R0 near 345 costs about
+    // 125,000 cycles of dropped half lines in the blank.
+    t = new;
+    for (int i = 0; i < 256; i++)
+      t.entry[i] = {16'(i < 125 ? 14000 : i < 225 ? 14000 + 2384 * (i - 125) / 100 : 16384 - 76 * (i - 225)), 16'd4096};
+    report_limit("half column back over whole words", back, 720, 440, t);
+    begin
+      logic [7:0] macros = half_back_macros(limit_model(back, 720, 440, t));
+      if (macros != 8'hFF) fail($sformatf("bench: the half column comes back into a word at R0 macros %b only", macros));
+    end
+    run_one(back, 720, 440, t, 0);
+    if (!predicted_range[1]) fail("bench: the frame with the half column going back replaces no half row");
+    check_range_events("half column back over whole words");
   endtask
 
   // GAZE ON THE TOP EDGE: 719 HALF LINES DROPPED BEFORE LINE 0
