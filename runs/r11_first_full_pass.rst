@@ -123,3 +123,32 @@ never buffered; one output at 23.5 fF against 23.04); slack fails in every mode:
 figures above, bist setup -195.4 ps at SS (1,661 endpoints, BIST bundle to half-macro
 inputs, not repaired by the flow, whose constraints hold the BIST select) and hold -92.7 ps
 at TT.
+
+The checks that were still running when that session ended were run again on the same final
+views (`--only routing,macros,lvs,clocks,sdc,constrained,exceptions,levels,goals,faults`, and
+`--only bench,goals` for the goals, which read the bench's figures). lvs (metal and vias
+traced to the cells' pins; the kit has no LVS deck), macros, constrained, sdc, routing and
+goals (line 2,896 cycles, latency 26, BIST 2,568) pass; levels and faults are N/A (no hardened block, no [[fault]]). clocks fails on the clock
+slew at TT only: 185.5 ps against 60 at half_line[0].u_sram.rdata[179] (9 of 22,648 clock
+pins over), the long leaf nets of the capture trees. exceptions reported 2 of 9 exceptions
+matching no path (the rst_n limits), but the SDC was edited while that run was reading it,
+which moved those two lines, and its own audit lists both as covering two paths each; the
+result is not taken as a finding and the check is repeated on r12.
+
+The gate-level failures turned out to be in the bench rather than the RTL: at power-up it
+judged the AXI outputs from an assumed first AXI edge, while from a random start the
+divider's phase register and the gate's latch decide where that edge falls. The bench now
+counts the power-up reset from the first AXI edge that follows axi_phase (d2ab39e); the
+failing runs pass on both netlists (48 of 48 each), and a port enable delayed by one AXI
+cycle in a scratch copy of the RTL still fails the bench at a later reset (cycle 1271) and at
+power-up from starts where edge 1 is not an AXI edge. From starts where it is, such a
+one-cycle fault goes unjudged at power-up, which is a known weakness of the bench.
+
+The rtl mismatches come from synthesis, not from the layout: the flow's Yosys packed
+unpacked register arrays into wider words before mapping, so 824 flip-flops carried indices
+that the RTL's read spells differently (665 of them pairing by name with a different bit),
+and it merged the AXI clock gate's enable register (u_clock_divider.phase_q) into
+u_raster.axi_edge_next, which left every AXI-domain register's enable without a partner.
+A synthesis hook (flow/synth_canonicalize.tcl, 3207cbd) maps the arrays first and keeps the
+two registers apart; a trial synthesis then named all 22,648 flip-flops as the RTL's read
+does, for 0.03% more area.

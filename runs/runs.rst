@@ -3,7 +3,8 @@ Runs
 
 Every run of the flow that decided something, newest last. Timing is at SS (0.63 V, 100 C)
 with 5% OCV, 28 ps setup uncertainty, placement parasitics and ideal clocks, in the mode named.
-Overflow is from global routing where it was run, and DRC from detailed routing (none yet).
+Overflow is from global routing where it was run, and DRC from detailed routing and signoff's
+deck.
 Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.984 x
 246.24 um core (r06 on). From r10 on, clocks are propagated through the built tree.
 
@@ -133,15 +134,26 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - r10_first_route_attempt.rst
    * - r11
      - 5bad727
-     - tree, repair, global route; detailed route running
-     - -0.6 (global route)
-     - -0.6
-     - not timed
-     - -146.2 (SS), -112.7 (FF)
+     - routed, GDS, whole sign-off
+     - -48.2 (signoff, routed)
+     - -349.9
+     - -195.4 (signoff, routed)
+     - -134.3 (SS), -103.7 (FF)
      - 0
-     - running
+     - none from the router; 388 M6.W.2 (signoff drc)
      - 21,245 (57,985 with macros)
      - r11_first_full_pass.rst
+   * - r12
+     - 5bad727
+     - routed, GDS, sign-off of the changed groups
+     - -23.2 (signoff, routed)
+     - -85.3
+     - -23.2 (signoff, routed)
+     - -178.2 (SS), -123.1 (FF)
+     - 0
+     - none from the router; signoff drc passes
+     - 21,189 (57,929 with macros)
+     - r12_gate_buffers_grid.rst
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 
