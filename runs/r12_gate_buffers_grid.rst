@@ -39,7 +39,7 @@ Stages
    * - after global route
      - setup -21.9 ps at SS (14), hold -179.8 ps at SS (517), -125.6 ps at FF (323)
    * - detailed route
-     - 0 markers after 7 passes, 29 minutes, 22.9 GB peak, 1.393 m of wire
+     - 0 markers after 7 passes, 29 minutes, 22.9 GB peak, 1.388 m of wire
    * - final
      - fill, views, extraction, GDS
 
@@ -78,14 +78,19 @@ worktree of 686f203 (flow as 408cc9c, bench with the power-up fix and the mutant
 routing, macros and the function group were not run again: r12 changes none of their
 inputs but the layout, and routing and macros took 95 and 62 minutes on r11.
 
-- Pass: size, structure, equiv, placement, crossings, lvs, grid, power, ir, corners,
-  parasitics. gatesim (24 of 24), rtl and drc fail only on their pending rows, which find
+- Pass: size, structure, equiv, placement, crossings, lvs, grid, power (128.6 mW), ir,
+  corners, parasitics, sdc, constrained and exceptions (so r11's two unmatched exceptions
+  were indeed an artefact of the SDC edited during that run). gatesim (24 of 24), rtl and drc fail only on their pending rows, which find
   nothing any more: the bench fix, the names kept through synthesis and the grid through M7
   each cured their miss.
 - slack (sta.tsv of each mode and corner): setup -23.2 ps at SS in func and bist, 6
-  endpoints (u_half_buffer.window[352]), total -85.3 ps; shift setup +433.9 ps. Hold -178.2
+  endpoints (u_half_buffer.window[352], launched by the late capture register
+  half_line[4].u_sram.rdata[82]), total -85.3 ps; shift setup +433.9 ps. Hold -178.2
   ps at SS (528 endpoints), -141.1 ps at TT, -123.1 ps at FF in every mode, worst at
   half_line[4].u_sram.rdata[223], the read data into the late capture branch above.
+- clocks: clock slew at TT 159.2 ps against 60 at 26 pins (capture registers of
+  half_line[4]); port skew 97.6 ps against 47.05 ps at 2 of 461 port registers
+  (u_half_buffer.u_stream.beat_data[127]) in func and bist at SS, TT and FF.
 - electrical: 858 pins over the 320 ps slew limit at SS (worst 534 ps at wire70833/A,
   median 339 ps), 18 at TT, 10 at FF; no capacitance miss. r11's 6.76 ns on the test_mode
   net is gone.

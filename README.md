@@ -8,7 +8,7 @@ feathered seams, one 30-bit pixel per cycle of the 1.0625 GHz core clock. It is 
 block with 19 SRAM macros, memory BIST and full scan, configured over AXI4-Lite at half the core
 clock.
 
-![Routed block, run r11](runs/r11_routed.png)
+![Routed block, run r12](runs/r12_routed.png)
 
 The specification is in `doc/`: the plan (function, pipeline, memories, clocks, floorplan),
 the interface note (ports, registers, frame timing, reset, ordering rules) and the design
@@ -16,67 +16,74 @@ review table.
 
 ## Status
 
-The block is not signed off. The RTL is complete at full size and frozen (see RTL freeze), the
-testbench passes, and the full-size block is routed with no router marker and streamed to a
-GDS (run r11, `make final`). The first whole `signoff run` of that GDS was started; the
-checks that had finished when this was written are below, the rest were still running.
-Every miss known so far stands in `signoff/pending`.
+The block is not signed off. The RTL is complete at full size and frozen (see RTL freeze), and
+the full-size block is routed with no router marker and streamed to a GDS by `make final`
+(run r12, flow of 408cc9c, which later commits leave unchanged). Every check of `signoff`
+has run on a routed GDS: all of them on r11 (a whole run and a run of the checks it had not
+finished), and on r12 all but routing and macros, which r12 changes only in the layout
+(bench, coverage and mutants ran in CI on the same bench). The misses stand in `signoff/pending`, each with
+its figure and cause. Figures below name their run.
 
 Closed:
 
 - RTL of every unit at full size, DIRECTIONS 4, all 19 macros with the plan's instance names.
-- Self-checking testbench with a bit-exact reference model: twelve runs (29 s together), every
-  output cycle compared, DR-1 to DR-9 and R2-1 to R2-5 covered (see the design review table).
-- Signoff on the routed r11 database, whole run (checks finished so far): lock, size, design,
-  equiv, bench, placement, coverage, mutants, grid, power, crossings, parasitics, corners
-  and ir (static, over the M9 pins) pass; structure failed only on two response
-  bits and four address bits that the interface note fixes, now listed under `[[allow]]`.
-- Clock tree as the plan has it: a buffered trunk from the southwest pin to the core centre
-  and an H-tree of five levels to 32 tiles, trunk and upper tree routed on M6 and M7, each
-  clock gate at its flip-flops' centroid and balanced on its tile's driver (runs/r09, r11).
-- Global route with no overflow; detailed route with no marker after six passes (1.46 m of
-  wire); GDS streamed with the kit's cells (runs/r11).
-- The project's checks on the final views (`make own-checks`): scan shift through all 24
+- Self-checking testbench with a bit-exact reference model: twelve runs (about 24 s
+  together), every output cycle compared, DR-1 to DR-9 and R2-1 to R2-5 covered (see the
+  design review table).
+- Sign-off, r12: size, structure, equiv, rtl, gatesim, placement, crossings, lvs, grid, drc,
+  power, ir, corners, parasitics, sdc, constrained and exceptions pass. The RTL comparison (register names now kept through
+  synthesis) and the M6 width markers (grid joined through M7) of r11 are gone.
+- Sign-off, r11: lock, design, bench, coverage, mutants, power, ir, corners, parasitics,
+  macros, routing, sdc, constrained and goals pass; levels and faults are N/A.
+- Gate-level simulation: the bench judged the AXI outputs at power-up from an assumed first
+  AXI edge; it now counts from the first edge that follows axi_phase, and every failing run
+  passes on both netlists; gatesim passes on r12 (24 of 24).
+- Clock tree as the plan has it: a buffered trunk from the southwest pin to the core centre,
+  an H-tree of five levels to 32 tiles on M6 and M7, each clock gate and macro on a buffer of
+  its own (runs/r09, r11, r12).
+- Global route with no overflow; detailed route with no marker (7 passes, 1.39 m of wire);
+  GDS streamed with the kit's cells (runs/r12).
+- The project's checks on the r12 final views (`make own-checks`): scan shift through all 24
   chains (943 to 944 flip-flops, 1,144 bits each), four-state reset run, 3,360 of 3,360
-  read-data pins straight to their capture registers (DR-12), SLVT 10.1% of 131,864 cells,
-  outline 1.6:1 at 59.8% utilization with pins, keep-outs and chains as planned: all pass.
+  read-data pins straight to their capture registers (DR-12), SLVT 11.6% of 132,364 cells,
+  outline 1.6:1 at 59.7% utilization with pins, keep-outs and chains as planned: all pass.
   `make signoff` runs every check of `signoff` and these.
+- Mutants: the two survivors that had no catching test (the BIST compare OR at bit 235 of
+  half_line[5], and a half-window column select) now fail the bist and warp_limit runs.
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- Electrical (signoff, r11): slew over the limit on 982 pins at SS, worst 6.76 ns at the
-  capture gates' test enables: test_mode is constant under the flow's constraints, so repair
-  left its net unbuffered; one output at 23.5 fF against 23.04.
-- Routed timing by signoff (r11): setup -48.2 ps in func at SS (26 endpoints, half-layer
-  window registers) and -195.4 ps in bist at SS (1,661 endpoints, BIST bundle to the half
-  macros, which the flow does not repair since its constraints hold the BIST select); hold -134.3 ps at SS and -103.7 ps at FF in func, bist and shift (about
-  460 endpoints: capture registers of late gated branches, their read data and scan inputs).
-  The read-data nets are kept free of buffers (DR-12), so the cure is in the tree.
-- Clock insertion and skew (check-clocks on the routed parasitics): clk latest 670 ps at SS
-  against 350, skew 370 ps against 80; axi_clk 419 ps against 420 (met). Tile nets that carry
-  clock gates count as leaf nets and route on the signal layers, which makes those gates'
-  branches late; a trial with a buffer of its own for each gate and macro is recorded in r11.
-  In shift mode OpenSTA passes no edge through a gate whose test enable is held, so the check
-  cannot measure the gated registers there and fails.
-- Gate-level simulation: from random and all-ones starts the AXI valid and ready outputs are
-  not low during the first reset cycles; the AXI domain's reset needs to assert
-  asynchronously on them (an RTL change, which the failing test is reason for).
-- Check against the RTL: 2 outputs, 2,943 register next states and one macro input differ
-  over random cycles, with 1,219 RTL registers unpartnered; equiv (synthesized against final)
-  passes and the bench passes on the RTL. Cause not established yet.
-- DRC: 388 markers of the M6 maximum width in the power grid near the macro block, in the
-  sampled windows; the grid's connections need a change and a new run from the floorplan.
-- DR-11: macros up to 100 ps after their earliest launching register at FF at global route.
-- Size: 111,603 cells at DIRECTIONS 4, the smallest setting, against the requirements' planned
+- Routed timing by signoff (r12): setup -23.2 ps at SS in func and bist (6 endpoints,
+  half-window registers; bist was -195.4 ps on 1,661 endpoints in r11, before the flow saw
+  the BIST paths); hold -178.2 ps at SS, -141.1 ps at TT and -123.1 ps at FF in every mode
+  (310 to 528 endpoints), the read data of half_line[4] and its neighbours into capture
+  registers on a late branch. The read-data nets are kept free of buffers (DR-12), so the
+  cure is in the tree.
+- Clock insertion and skew (check-clocks on the routed parasitics, r12): clk latest 659 ps at
+  SS against 350, skew 370 ps against 80 (318 ps at FF), in every mode; axi_clk 421.3 ps
+  against 420. Buffers of their own kept the tile nets on M6 and M7, but the feed from the
+  H-tree to one capture gate's buffer and the capture trees' leaf nets along the half macros
+  are routed on the signal layers, and that branch ends about 200 ps late (runs/r12).
+- DR-11 (r12, global route): 17 of 19 macros less than 15 ps ahead of their launching
+  registers at FF (28.8 ps behind to 23.5 ps ahead).
+- Electrical (signoff, r12): 858 pins over the 320 ps slew limit at SS (worst 534 ps, median
+  339 ps), mostly scan connections along the half macros; the flow has no repair after
+  detailed routing. The unbuffered test_mode net of r11 (6.76 ns) is buffered.
+- Clocks (signoff, r12): clock slew at TT 159 ps against 60 at 26 capture-register clock pins
+  of half_line[4], and port skew 97.6 ps against 47 ps at 2 of 461 port registers
+  (u_half_buffer.u_stream.beat_data[127]), in func and bist at every corner.
+- Size: 111,638 cells at DIRECTIONS 4, the smallest setting, against the requirements' planned
   50,000. The locked limits plan 100,000 cells, which misstates the requirements' figure, so
   the size check passes while the requirement is missed by a factor of 2.2 (see the plan,
   section Cells and threshold voltages).
-- Two mutant survivors have no catching test yet (the BIST compare OR at one bit of
-  half_line[5], and one window column select of the half layer); four more are argued
-  equivalent (upscaler margin bit 19, the inset release term, and two that only add idle table
-  reads). The mutant bars pass.
-- The flow's own final timing report (flow/finish.tcl, two corners in one session) read the
-  clock tree without its parasitics; its figures are not used.
+- Mutants: one survivor (22, a row-select copy of the half window's corner pixel that the
+  upscaler never reads) is argued to be beyond any bench; three control-logic survivors (the
+  inset release term and two that only add idle table reads) remain. The bars pass.
+- The bench cannot see whether core edge 1 clocks the AXI domain at power-up, so a fault
+  that delays the AXI port enable by one AXI cycle goes unjudged at power-up from starts
+  where it does; later resets catch it.
+- A timing ECO stage on the routed database was tried on r11 and is not in the flow: its
+  detailed route of 3,508 changed nets did not converge (runs/r12).
 
 ## RTL freeze
 
@@ -88,36 +95,35 @@ branches, above the 90% bar, with no exclusion.
 
 ## Targets and results
 
-Figures from RTL commit 5bad727. Synthesis and placement figures are from the flow of commit
-0e4e4bf (runs r06 and r08); routed figures from run r11 (flow of commit a235ae5, tree of
-0beb830), by the whole signoff run started on it and by `make own-checks`. Timing is at SS
-and FF with 5% OCV and 28 ps setup uncertainty, on extracted parasitics and the macros'
-typical-only views.
+Figures from RTL commit 5bad727. Routed figures are from run r12 (flow of commit 408cc9c),
+by `signoff` on its final views and by `make own-checks`, unless the row names r11 (flow of
+commit a235ae5) or an earlier run. Timing is at SS and FF with 5% OCV and 28 ps setup
+uncertainty, on extracted parasitics and the macros' typical-only views.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, func | 941 ps | WNS -48.2 ps at SS, 26 endpoints (signoff, routed) | r11 |
-| core clock, bist | 941 ps | WNS -195.4 ps at SS, 1,661 endpoints (signoff, routed) | r11 |
-| scan shift | 10 ns | setup +452 ps at SS (signoff, routed); hold: see hold | r11 |
-| AXI clock | 1,882 ps, derived from clk | in the flow's two-corner session its latency mixes the corners, so its paths are judged by sign-off only | r11 |
-| hold | 10 ps uncertainty, SS and FF | -134.3 ps at SS, -103.7 ps at FF, about 460 endpoints in each mode (signoff, routed) | r11 |
-| port budgets, drivers, loads | limits file | signoff --early sdc: 32 of 32 | r06 global placement |
+| core clock, func | 941 ps | WNS -23.2 ps at SS, 6 endpoints (signoff, routed) | r12 |
+| core clock, bist | 941 ps | WNS -23.2 ps at SS, 6 endpoints (signoff, routed) | r12 |
+| scan shift | 10 ns | setup +433.9 ps at SS (signoff, routed); hold: see hold | r12 |
+| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above; in the flow's two-corner session its latency mixes the corners, so its paths are judged by sign-off only | r12 |
+| hold | 10 ps uncertainty, SS and FF | -178.2 ps at SS, -123.1 ps at FF, 310 to 528 endpoints in each mode (signoff, routed) | r12 |
+| port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 97.6 ps against 47 ps at 2 of 461 port registers | r12 |
 | line time | <= 2,900 cycles | 2,896 | bench, workload run |
 | pixel latency | <= 28 cycles | 26 | bench, workload run |
 | BIST | < 12,000 cycles, pass/fail per macro | 2,568, all 19 pass, every injected fault found | bench, bist run |
-| SLVT share | <= 28% of cells | 10.1% (13,346 of 131,864) on the final netlist | check-vt, r11 |
+| SLVT share | <= 28% of cells | 11.6% (15,323 of 132,364) on the final netlist | check-vt, r12 |
 | starting utilization | 54%, 1.6:1 | 54.0%, 393.984 x 246.24 um | r06 synthesis and floorplan |
-| final utilization | | 59.8% (cells, taps and macros over the core, fill left out) | check_floorplan, r11 |
-| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r11 |
-| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r11 |
-| clock insertion | <= 350 ps (420 ps axi_clk) | 670 ps (419 ps) at SS, routed | check-clocks, r11 |
-| clock skew | <= 80 ps, SRAM pins counted | 370 ps at SS, 288 ps at FF, routed | check-clocks, r11 |
-| macro clock offset (DR-11) | >= 15 ps ahead at FF | 0 to 100 ps behind | r11 |
-| routing | no overflow, then no violation | no overflow; no router marker; DRC: 388 M6 width markers | r11, signoff drc |
-| static IR drop | <= 3% per rail | signoff ir passes (static, ideal supplies on the M9 pins) | r11 |
-| size | about 50,000 cells | 111,603 at DIRECTIONS 4 | r06 synthesis |
+| final utilization | | 59.7% (cells, taps and macros over the core, fill left out) | check_floorplan, r12 |
+| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r12 |
+| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r12 |
+| clock insertion | <= 350 ps (420 ps axi_clk) | 659 ps (421.3 ps) at SS, routed | check-clocks, r12 |
+| clock skew | <= 80 ps, SRAM pins counted | 370 ps at SS, 318 ps at FF, routed | check-clocks, r12 |
+| macro clock offset (DR-11) | >= 15 ps ahead at FF | 28.8 ps behind to 23.5 ps ahead; 2 of 19 meet it | r12, global route |
+| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass | r12 (drc), r11 (routing) |
+| static IR drop | <= 3% per rail | signoff ir passes (static, ideal supplies on the M9 pins) | r12 |
+| size | about 50,000 cells | 111,638 at DIRECTIONS 4 | r12 synthesis |
 | coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | signoff mutants |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 (survivors 22, 96, 102, 107) | signoff mutants, CI of f8e6248 |
 
 ## Test command
 
@@ -131,12 +137,12 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`) and `signoff run --early` on the
 placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of 08b0f53 with an empty HOME ran
-it green in 17 minutes. The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; a clean clone of f8e6248 with an empty HOME ran
+it green in 18 minutes. The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree, global and detailed routing to the GDS, and `make signoff`
 rebuilds everything and runs every check of `signoff` and the project's own checks on the
-final views (`NUM_CORES=8 ROUTE_CORES=14` gave run r11; a stage repeats exactly at a fixed
-thread count). `make checks` runs the project's own checks, `make picture` draws a layout.
+final views (`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 and r12; a stage repeats exactly at a
+fixed thread count). `make checks` runs the project's own checks, `make picture` draws a layout.
 
 ## Tools
 
