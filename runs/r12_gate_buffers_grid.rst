@@ -58,8 +58,12 @@ global route (SS)::
 Two wires cost about 250 ps: the 42 um from the level-4 node to the gate's buffer (112 ps
 with the buffer), although that net drives buffers only and is a CLOCK net, and the capture
 tree's leaf net along the macro's pin edge (96 ps, then 58 ps to the far flip-flop). The
-first net's guides lie mostly on M2 to M5 (33, 36, 48 and 31 guides against 19 on M6 and 5
-on M7), so the clock layer range did not bind it; why is not yet known. The second is a
+first net (clk_htree_4_9) ended with 181 of its 249 um on M2 to M5 after detailed routing,
+while clk_htree_4_8, whose loads are the two tile drivers, has 54 of 55 um on M6 and M7.
+One load of clk_htree_4_9, clk_gate_26_buffer, was moved 0.3 um by the legalizer during
+repair at global route, which made the net one of those routed again incrementally; the
+likely cause is that the incremental global route does not apply the clock layer range.
+The clock tree's cells should be locked before the legalizer runs in repair. The second is a
 leaf net, which by design takes the signal layers, and a cluster of 30 flip-flops spread
 along a 256-bit macro edge.
 

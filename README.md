@@ -63,7 +63,9 @@ Open (each in `signoff/pending` with its figure and cause):
   SS against 350, skew 370 ps against 80 (318 ps at FF), in every mode; axi_clk 421.3 ps
   against 420. Buffers of their own kept the tile nets on M6 and M7, but the feed from the
   H-tree to one capture gate's buffer and the capture trees' leaf nets along the half macros
-  are routed on the signal layers, and that branch ends about 200 ps late (runs/r12).
+  are routed on the signal layers, and that branch ends about 200 ps late. The feed was most
+  likely routed again, without the clock layer range, after the legalizer moved one of its
+  loads during repair at global route (runs/r12).
 - DR-11 (r12, global route): 17 of 19 macros less than 15 ps ahead of their launching
   registers at FF (28.8 ps behind to 23.5 ps ahead).
 - Electrical (signoff, r12): 858 pins over the 320 ps slew limit at SS (worst 534 ps, median
@@ -137,8 +139,8 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`) and `signoff run --early` on the
 placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of f8e6248 with an empty HOME ran
-it green in 18 minutes. The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; a clean clone of 46049c8 with an empty HOME ran
+it green in 19 minutes. The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree, global and detailed routing to the GDS, and `make signoff`
 rebuilds everything and runs every check of `signoff` and the project's own checks on the
 final views (`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 and r12; a stage repeats exactly at a
