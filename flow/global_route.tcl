@@ -25,6 +25,19 @@ set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock 
 set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) 0.25
 pin_access
 
+# CLOCK TREE CELLS LOCKED
+# A net whose cells the legalizer moves is routed again incrementally, and that route ignores
+# the clock layer range: in r12 one H-tree net ended with 181 of its 249 um on M2 to M5 after
+# a load moved 0.3 um. The tree's cells stay put through repair.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {([regexp {^(clk_|clkbuf_)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]])
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend clock_cells $inst
+  }
+}
+
 # GLOBAL ROUTE
 # Overflow is allowed so that a congested run still leaves its map and a database to inspect.
 # Detailed routing refuses a database with overflow.
@@ -97,4 +110,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $reports/global_route_timing.txt
 report_design_area
 
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 write_db $::env(FLOW_OUTPUT)

@@ -104,6 +104,38 @@ each), four-state, capture (3,360 of 3,360), vt (SLVT 11.6% of 132,364 cells) an
 (59.7%) pass; clocks fails: clk 289.0 to 659.1 ps at SS (skew 370.1), 198.1 to 516.1 at FF
 (skew 318.0), axi_clk 421.3 ps at SS against 420, shift measured on every register.
 
+Global-route trial with the tree locked (r12b)
+----------------------------------------------
+
+flow/global_route.tcl with the clock tree's cells locked through repair, run on r12's tree
+database (cts.odb), global route and its repairs only. clk_htree_4_9 then routes on M6
+(74.1 um) and M7 (60.4 um) alone, 134.5 um against 248.9 um before, and at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - r12
+     - r12b (tree locked)
+   * - clk at SS (earliest / mean / latest, skew)
+     - 306.4 / 463.9 / 679.8, 373.3
+     - 306.4 / 458.9 / 588.1, 281.7
+   * - clk skew at FF
+     - 321.6
+     - 232.6
+   * - setup at SS
+     - -21.9 ps, 14 endpoints
+     - -9.3 ps, 8 endpoints
+   * - hold at SS
+     - -179.8 ps, 517 endpoints
+     - -88.1 ps, 151 endpoints
+   * - hold at FF
+     - -125.6 ps, 323 endpoints
+     - -117.5 ps, 78 endpoints (scan inputs of AXI registers)
+
+The lock went into the flow; the routed block, its extraction and sign-off still come from
+r12, and the next run rebuilds them with it.
+
 Next: the capture branches. The feed from the H-tree node to each gate's buffer should be
 short (a buffer at the node rather than at the gate, or the gate's buffer placed halfway),
 and the capture trees along the macro edges need clusters that follow the edge. Then a

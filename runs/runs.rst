@@ -154,6 +154,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - none from the router; signoff drc passes
      - 21,189 (57,929 with macros)
      - r12_gate_buffers_grid.rst
+   * - r12b
+     - 5bad727
+     - global route only, on r12's tree, tree locked through repair
+     - -9.3 (global route)
+     - -36.7
+     - not timed apart
+     - -88.1 (SS), -117.5 (FF)
+     - 0
+     - not run
+     - not measured
+     - r12_gate_buffers_grid.rst
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 

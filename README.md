@@ -18,11 +18,13 @@ review table.
 
 The block is not signed off. The RTL is complete at full size and frozen (see RTL freeze), and
 the full-size block is routed with no router marker and streamed to a GDS by `make final`
-(run r12, flow of 408cc9c, which later commits leave unchanged). Every check of `signoff`
-has run on a routed GDS: all of them on r11 (a whole run and a run of the checks it had not
-finished), and on r12 all but routing and macros, which r12 changes only in the layout
-(bench, coverage and mutants ran in CI on the same bench). The misses stand in `signoff/pending`, each with
-its figure and cause. Figures below name their run.
+(run r12, flow of 408cc9c; since then only the global route stage has changed, which now
+locks the clock tree's cells through repair, judged at global route on r12's tree in trial
+r12b). Every check of `signoff` has run on a routed GDS: all of them on r11 (a whole run and
+a run of the checks it had not finished), and on r12 all but routing and macros, which r12
+changes only in the layout (bench, coverage and mutants ran in CI on the same bench). The
+misses stand in `signoff/pending`, each with its figure and cause. Figures below name their
+run.
 
 Closed:
 
@@ -63,9 +65,11 @@ Open (each in `signoff/pending` with its figure and cause):
   SS against 350, skew 370 ps against 80 (318 ps at FF), in every mode; axi_clk 421.3 ps
   against 420. Buffers of their own kept the tile nets on M6 and M7, but the feed from the
   H-tree to one capture gate's buffer and the capture trees' leaf nets along the half macros
-  are routed on the signal layers, and that branch ends about 200 ps late. The feed was most
-  likely routed again, without the clock layer range, after the legalizer moved one of its
-  loads during repair at global route (runs/r12).
+  are routed on the signal layers, and that branch ends about 200 ps late. The feed was
+  routed again, without the clock layer range, after the legalizer moved one of its loads
+  during repair at global route. With the tree locked (now in the flow, trial r12b on r12's
+  tree) clk ends at 588 ps at SS at global route (skew 282) and hold at SS improves from
+  -179.8 to -88.1 ps; the capture trees' leaf nets remain (runs/r12).
 - DR-11 (r12, global route): 17 of 19 macros less than 15 ps ahead of their launching
   registers at FF (28.8 ps behind to 23.5 ps ahead).
 - Electrical (signoff, r12): 858 pins over the 320 ps slew limit at SS (worst 534 ps, median
