@@ -178,13 +178,16 @@ if {$corner eq "SS"} {
   }
   close $out
 } else {
-  # Hold is not repaired at the capture flip-flops, whose misses come from the late capture
-  # branches of the clock tree, nor at endpoints in the macro channels, where no hold cell may
-  # go, nor at endpoints close to a setup miss at SS. The exceptions are for this repair only.
+  # Hold is not repaired at the capture flip-flops' data and scan-enable pins: their read data
+  # take no cell (DR-12), and their misses come from the late capture branches of the clock
+  # tree. Their scan inputs are repaired like any scan connection: in r16 the 67 hold misses
+  # at FF were all such scan inputs, between neighbours on tile drivers up to 120 ps apart.
+  # Nor is hold repaired at endpoints in the macro channels, where no hold cell may go, nor at
+  # endpoints close to a setup miss at SS. The exceptions are for this repair only.
   set excluded {}
   foreach inst $capture_flops {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI SE}} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SE}} {
         lappend excluded [db_to_sta $iterm]
       }
     }
@@ -213,7 +216,9 @@ if {$corner eq "SS"} {
   close $in
   puts "hold repair leaves out [llength $capture_flops] capture flip-flops, $channel_ends channel pins, $critical setup-critical endpoints"
   set_false_path -hold -to $excluded
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 0.2 -verbose} message]} {
+  # The buffer cap is 1% of the cells: at 0.2% (292 buffers) r18's pass stopped with RSZ-0060
+  # and left endpoints unrepaired.
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
     puts "hold repair stopped: $message"
   }
   unset_path_exceptions -hold -to $excluded
