@@ -210,6 +210,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - router 0 markers; drc not run
      - as r16
      - r18_eco_test_mode.rst
+   * - r19
+     - 5bad727
+     - hold pass of the ECO again on r16's route and r18's slew pass, scan inputs of the capture registers repaired, cap 1% (0cb10d7); timing view only, no sign-off
+     - -6.3 (SS, timing view)
+     - -11.4
+     - -6.3
+     - -5.3 (FF, timing view)
+     - as r16
+     - router 0 markers; drc not run
+     - r16 +0.1%
+     - r19_eco_scan_hold.rst
    * - r17a to r17e
      - 5bad727
      - tree stage on r16's placement, trials of the wire-balanced tree (trunk and H-tree)
