@@ -80,27 +80,27 @@ parasitics and the SDC's driving cells and derates removed. The mean is taken ov
 The bist sessions give the same figures. The models carry the earliest and the latest as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
-.. list-table:: Insertion delay of clk, ps (run r16, routed, extracted)
+.. list-table:: Insertion delay of clk, ps (run r20, routed, extracted)
    :header-rows: 1
 
    * - corner
      - core registers and macros: earliest / mean / latest
      - AXI registers: earliest / mean / latest
    * - SS
-     - 172.4 / 316.5 / 410.2
+     - 172.4 / 316.6 / 410.3
      - 231.7 / 246.2 / 261.3
    * - TT
-     - 134.4 / 250.9 / 347.1
+     - 134.4 / 251.0 / 347.3
      - 176.9 / 189.7 / 203.6
    * - FF
-     - 114.5 / 216.6 / 315.8
+     - 114.5 / 216.7 / 316.0
      - 148.3 / 160.4 / 174.1
 
 We recommend balancing against the mean of the core registers. The spread of 238 ps at SS is
-r16's open clock miss against a skew limit of 80 ps, and the latest arrival is above the
+r20's open clock miss against a skew limit of 80 ps, and the latest arrival is above the
 plan's 350 ps. The earliest sinks are macro clock pins. With OCV the macros arrive from
-170.8 ps at SS, and the flip-flops alone span 258.8 to 439.9 ps (the flow's final clock
-report, run r16).
+170.8 ps at SS, and the flip-flops alone span 258.8 to 440.0 ps (the flow's final clock
+report, run r20).
 
 ``axi_clk`` is made inside the block. A clock gate in ``fvu_clock_divider`` passes every second
 ``clk`` pulse, so ``axi_clk`` (1,882 ps) rises with every second rising edge of ``clk`` and is
@@ -167,7 +167,7 @@ Scan and BIST
 -------------
 
 The 24 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 943 or 944 flip-flops each
-(run r16). Memory BIST runs March C- on all 19 macros at once in about 2,600 core cycles and
+(run r20). Memory BIST runs March C- on all 19 macros at once in about 2,600 core cycles and
 reports one fail bit per macro in ``BIST_RESULT``. Both are described in the Nyons-FVU test
 note, with the chain file and the register sequence.
 
@@ -244,13 +244,13 @@ without clock uncertainty, so the SoC's own derates and uncertainty apply to the
 constant response bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` and the ignored address bits
 ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have none either. The clock-to-output arcs are
 the latest figure. For hold at the SoC the earliest clock-to-output is listed in the models'
-record (``reports/models.txt``). At FF it is 328.2 ps for the pixel output, 211.2 ps for the
-register port and 303.9 ps for the stream readies (run r16).
+record (``reports/models.txt``). At FF it is 328.4 ps for the pixel output, 211.2 ps for the
+register port and 303.9 ps for the stream readies (run r20).
 
-The func and bist models agree within 0.1 ps on every arc at every corner on run r16, since
+The func and bist models agree within 0.1 ps on every arc at every corner on run r20, since
 the BIST select changes no path from or to a port. Both are delivered, and either serves.
 
-.. list-table:: Worst port figures of the func models, ps (run r16)
+.. list-table:: Worst port figures of the func models, ps (run r20)
    :header-rows: 1
 
    * - ports
@@ -281,7 +281,7 @@ the BIST select changes no path from or to a port. Both are delivered, and eithe
    * - register port in
      - setup / hold
      - 535.8 / 205.3
-     - 332.0 / 164.3
+     - 332.0 / 164.4
      - 221.1 / 143.4
    * - register port out, ``irq``
      - clock to output
@@ -290,9 +290,9 @@ the BIST select changes no path from or to a port. Both are delivered, and eithe
      - 256.2
    * - pixel output
      - clock to output
-     - 609.3
-     - 464.5
-     - 396.4
+     - 609.5
+     - 464.7
+     - 396.5
 
 The inputs' hold figures of 143 to 244 ps and the negative setup figures come from the clock
 insertion inside the block, which the SoC's tree balances when it clocks the pin that much
@@ -314,24 +314,24 @@ The standalone SDC files were written by OpenSTA from the block's SDC, one sessi
 mode at SS on the routed parasitics, and source no other file. Read back with the netlist and
 the SS parasitics in OpenSTA, each gives the worst slacks of the block's SDC in its mode:
 
-.. list-table:: Worst slack at SS, ps (run r16)
+.. list-table:: Worst slack at SS, ps (run r20)
    :header-rows: 1
 
    * - mode
      - setup
      - hold
    * - func
-     - -12.1
-     - -0.2
+     - -6.3
+     - 11.4
    * - bist
-     - -12.1
-     - -0.2
+     - -6.3
+     - 11.4
    * - shift
      - 530.9
      - 11.4
 
-Read at TT and FF, the func file gives setup +141.0 and +203.7 ps and hold -31.4 and -49.3
-ps (run r16). Sign-off, which places the budgets at each corner's own mean clock arrival,
+Read at TT and FF, the func file gives setup +140.9 and +203.6 ps and hold +8.1 and -5.3 ps
+(run r20). Sign-off, which places the budgets at each corner's own mean clock arrival,
 reports setup +129.9 and +187.8 ps there, with the same hold.
 
 The port budgets of these files name a register clock pin inside the block as reference
