@@ -39,7 +39,7 @@ test or run exists and passes.
      - medium
      - ``axi_clk`` runs during reset and the AXI domain resets synchronously. Core resources
        answer SLVERR while the core is in reset.
-     - four-state Icarus run of the synthesized and the final netlist (make check-four-state, r11 and r16): passes; sign-off gatesim on r16's final netlist: 24 of 24 gate-level runs from random and all-ones starts pass
+     - four-state Icarus run of the synthesized and the final netlist (make check-four-state, r11 and r16): passes; sign-off gatesim on r20's final netlist: 24 of 24 gate-level runs from random and all-ones starts pass
    * - DR-4
      - A table load spread over horizontal blanks changed the table across about 256 shown
        lines, and one line needed rows 69 to 78 against a six-row window.
@@ -93,7 +93,7 @@ test or run exists and passes.
      - medium
      - Macro clock pins are clocked at least 15 ps (FF) ahead of their launching registers,
        inside the 80 ps skew limit.
-     - first clock tree trial (runs, r07): macros clocked up to 241 ps late at FF; r11 and r12 (trunk and H-tree): 17 of 19 macros less than 15 ps ahead at FF at global route; budget tree at the tree stage: 4 of 19 met (r13), 8 of 19 with the macros' own feeds from the spine (r15), the half macros in the northeast 25 to 68 ps behind a BIST launcher near the pin; r16 routed (the flow's final clock report): 9 of 19, the half block's eight macros 13 to 123 ps behind; open (CR-4)
+     - first clock tree trial (runs, r07): macros clocked up to 241 ps late at FF; r11 and r12 (trunk and H-tree): 17 of 19 macros less than 15 ps ahead at FF at global route; budget tree at the tree stage: 4 of 19 met (r13), 8 of 19 with the macros' own feeds from the spine (r15), the half macros in the northeast 25 to 68 ps behind a BIST launcher near the pin; r20 routed (the flow's final clock report): 9 of 19, the half block's eight macros 14 to 123 ps behind; open (CR-4)
    * - DR-12
      - A synchronous reset on every flip-flop put a gate in front of every capture register.
      - medium
