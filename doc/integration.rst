@@ -7,17 +7,18 @@ divides its own AXI clock, and it is configured over AXI4-Lite. Ports, registers
 rules are in the Nyons-FVU interface note, the scan and BIST procedures in the Nyons-FVU test
 note and every pin's place in the Nyons-FVU pins table.
 
-The views and figures below come from run r16, the latest routed database. r16 is not signed
-off, and sign-off fails it on its DRC deck and leaves slack, clocks and electrical open. Its
-clock tree misses the plan's limits. The project's check-clocks measures the latest ``clk``
-sink at 439.9 ps at SS against 350 ps, and a skew of 269.0 ps at SS and 223.8 ps at FF against
-80 ps, while ``axi_clk`` ends at 283.5 ps, within its 420 ps. Sign-off reports clock slew at TT
-of up to 103.8 ps against 60 ps on 155 clock pins, and port skew of up to 82.3 ps against 47.05
-ps at 15 of 461 port registers. It also reports setup -12.1 ps at SS in func and bist on 4
-endpoints, hold -0.2, -31.4 and -49.3 ps at SS, TT and FF in every mode, output hold -4.6 ps at
-``s_axi_wready`` in shift at FF, 114 pins over the 320 ps slew limit at SS (worst 752 ps, at
-the test enable of two clock-gate copies) and one via spacing marker in its DRC deck. Every
-figure here will be renewed from the final run.
+The views and figures below come from run r20, the release candidate, which was built from a
+clean checkout in an empty build folder. r20 is not signed off. Its sign-off record run fails
+electrical and leaves slack, clocks and DRC open. Electrical fails only because the project's
+list of open misses still holds an entry for slew, which r20 no longer misses, since every slew
+and capacitance item passes. The clock tree misses the plan's limits. The flow's clock report
+with OCV gives the latest ``clk`` sink at 440.0 ps at SS against 350 ps, and a skew of 269.2 ps
+at SS and 212.7 ps at FF against 80 ps, while ``axi_clk`` ends at 283.5 ps, within its 420 ps.
+Sign-off reports clock slew at TT of up to 103.8 ps against 60 ps on 155 clock pins, and port
+skew of up to 82.4 ps against 47.05 ps at 15 of 461 port registers. It also reports setup -6.3
+ps at SS in func and bist on 3 endpoints, hold -5.3 ps at FF in every mode on 10 endpoints
+(met at SS and TT), output hold -4.6 ps at ``s_axi_wready`` in shift at FF and one via spacing
+marker in its DRC deck. Every figure here will be renewed from the run that is signed off.
 
 Delivery
 --------
@@ -332,13 +333,13 @@ the SS parasitics in OpenSTA, each gives the worst slacks of the block's SDC in 
 
 Read at TT and FF, the func file gives setup +140.9 and +203.6 ps and hold +8.1 and -5.3 ps
 (run r20). Sign-off, which places the budgets at each corner's own mean clock arrival,
-reports setup +129.9 and +187.8 ps there, with the same hold.
+reports setup +129.8 and +187.8 ps there, with the same hold (run r20).
 
 The port budgets of these files name a register clock pin inside the block as reference
 (``-reference_pin``), so they serve with the netlist, not with the models. In shift the
 files hold ``test_mode`` at 1, and OpenSTA then passes no clock edge through a clock gate whose
 test enable is held, so the registers behind the gates are not timed. The project's sign-off
-reports setup +519.9 ps and hold -0.2 ps in shift at SS (run r16), the hold at the same scan
+reports setup +519.0 ps and hold +11.4 ps in shift at SS (run r20), the hold at the same scan
 connection as in func. A SoC that times shift in OpenSTA should lift the case analysis on
 ``test_mode``, since the gates' clock arc is the same with the enable free.
 
@@ -353,6 +354,7 @@ their own. So these figures are estimates:
 - the clock insertion at the macros' clock pins, whose loads come from the typical view;
 - the macro power and with it the total power and the IR drop.
 
-The block's worst slacks of r16 are not on macro paths. The worst setup at SS lies in the half
-buffer's window registers, and the worst hold at every corner on scan connections between
-capture registers of ``half_line[0]`` (standalone func SDC read back, run r16).
+The block's worst slacks of r20 are not on macro paths. The worst setup at SS lies in the half
+buffer's window registers, and the worst hold at every corner on scan connections, from
+``upscaler_half`` into ``upscaler_quarter`` at SS and TT and inside the quarter buffer at FF
+(sign-off, func, run r20).
