@@ -25,7 +25,7 @@ test or run exists and passes.
      - high
      - ``axi_phase`` from the SoC, registered, enables the divider's clock gate, so
        ``axi_clk`` keeps the SoC's phase and runs during reset.
-     - bench: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r16 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings (the one setup miss is on a half-window register of clk); single-corner view of r12 equal to sign-off
+     - bench: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r20 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings, with no miss on ``axi_clk`` (the three setup misses are on half-window registers of clk); single-corner view of r12 equal to sign-off
    * - DR-2
      - ``rst_n`` falling mid-cycle with valid and ready high let the DMA retire a beat that the
        reset then dropped, and AXI outputs fell at any point of the cycle.
@@ -140,9 +140,10 @@ test or run exists and passes.
      - Leaves are BUFx16f with at most 80 flip-flops and about 60 fF, clock-gate copies are
        ICGx8DC with at most about 40 fF, which switch faster than an ICGx4 at 25 fF, and
        spine repeaters are at most 130 um apart.
-     - sign-off clocks (clock slew at TT at register clock pins) on r16: 103.8 ps at 155 of
-       22,648 pins, a miss on leaf nets routed on the signal layers; leaf slews at SS on the
-       tree estimate at most 47.8 ps (leaves) and 40.0 ps (copies), r13h
+     - sign-off clocks (clock slew at TT at register clock pins) on r20: 103.8 ps at 155 of
+       22,648 pins, a miss on leaf nets routed on the signal layers (r16's route, which r20
+       keeps); leaf slews at SS on the tree estimate at most 47.8 ps (leaves) and 40.0 ps
+       (copies), r13h
    * - CR-1
      - The tree's budget table summed to about 367 ps at SS, and a reviewer read it as before
        OCV, which would give about 385 ps; even with the routed spine 10% faster the latest
@@ -196,13 +197,13 @@ test or run exists and passes.
      - No change: ``test_mode`` opens every clock gate through its test enable, the copies
        share the original gate's enable and test-enable nets, and shift is timed on
        ``scan_clk`` (plan, section Clocks, resets and modes).
-     - make check-scan on r16's final netlist; sign-off slack in shift (r16)
+     - make check-scan on r16's final netlist; sign-off slack in shift (r20)
    * - CR-7
      - The plan states no clock slew limit for the tree.
      - medium
      - Clock slew is held by sign-off's clocks check at TT (60 ps at register clock pins); the
        constraints set no clock-path transition limit.
-     - sign-off clocks on r16: 103.8 ps, a miss
+     - sign-off clocks on r20: 103.8 ps, a miss
    * - CR-8
      - The plan routes signals on M2 to M7, while the requirements allow M1 to M7.
      - low
@@ -215,7 +216,7 @@ test or run exists and passes.
      - low
      - No change: the output registers sit at the east edge with no logic after them; the
        port budget is judged by sign-off.
-     - sign-off sdc and slack on r13
+     - sign-off sdc (32 of 32) and slack on r20: no miss at the pixel outputs
    * - R2-1
      - The half layer's extent and the source point at the gaze were not stated. A renderer
        that drew it full-field would be displaced by 220 source columns at gaze x 1,000.
