@@ -181,7 +181,7 @@ to west) and M9 (running south to north), 1.6 um wide at a pitch of 21.6 um for 
 rails at 0.54 um, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um, and M5 straps over the
 macros, whose own supply pins are M4 stripes.
 
-.. list-table:: Power and static IR drop (run r16, sign-off)
+.. list-table:: Power and static IR drop (run r20, sign-off)
    :header-rows: 1
 
    * - figure
@@ -308,7 +308,7 @@ every output.
 
 The kit has one extraction rule set (``rcx_patterns.rules``, one density model) and no
 corner rules, so the flow's one extraction serves SS, TT and FF, and the three SPEF files are
-the same file. Wire capacitance is 249.5 pF at every corner (run r16, sign-off). A SoC that
+the same file. Wire capacitance is 249.6 pF at every corner (run r20, sign-off). A SoC that
 needs RC corners must extract the block again with its own rules.
 
 The standalone SDC files were written by OpenSTA from the block's SDC, one session for each
