@@ -39,7 +39,7 @@ test or run exists and passes.
      - medium
      - ``axi_clk`` runs during reset and the AXI domain resets synchronously. Core resources
        answer SLVERR while the core is in reset.
-     - four-state Icarus run of the synthesized and the final netlist (make check-four-state, r11 and r16): passes; sign-off gatesim on r20's final netlist: 24 of 24 gate-level runs from random and all-ones starts pass
+     - four-state Icarus run of the synthesized and the final netlist (make check-four-state, r11, r16 and r20): passes; sign-off gatesim on r20's final netlist: 24 of 24 gate-level runs from random and all-ones starts pass
    * - DR-4
      - A table load spread over horizontal blanks changed the table across about 256 shown
        lines, and one line needed rows 69 to 78 against a six-row window.
@@ -98,7 +98,7 @@ test or run exists and passes.
      - A synchronous reset on every flip-flop put a gate in front of every capture register.
      - medium
      - Only control registers are reset. Capture, window and pipeline registers have none.
-     - make check-capture: 3,360 of 3,360 read pins straight to a capture flip-flop on the synthesized netlist and on the r11 tree database; the read-data nets are dont-touch for repair from global route on; final netlists of r11, r12 and r16: 3,360 of 3,360, passes
+     - make check-capture: 3,360 of 3,360 read pins straight to a capture flip-flop on the synthesized netlist and on the r11 tree database; the read-data nets are dont-touch for repair from global route on; final netlists of r11, r12, r16 and r20: 3,360 of 3,360, passes
    * - DR-13
      - A centre-fed balanced tree drives four-way branches on half of the path, so the pin to
        the far tile driver cost about 256 ps against a budget of 200 ps for a line of
@@ -197,7 +197,7 @@ test or run exists and passes.
      - No change: ``test_mode`` opens every clock gate through its test enable, the copies
        share the original gate's enable and test-enable nets, and shift is timed on
        ``scan_clk`` (plan, section Clocks, resets and modes).
-     - make check-scan on r16's final netlist; sign-off slack in shift (r20)
+     - make check-scan on r20's final netlist; sign-off slack in shift (r20)
    * - CR-7
      - The plan states no clock slew limit for the tree.
      - medium

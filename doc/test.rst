@@ -150,4 +150,4 @@ must treat the capture registers' D inputs from the macros as unknown (X) source
 
 The bench ``tests/scan_shift_tb.v`` shifts 1,144 bits through every chain of a netlist and
 checks each chain's length and inversion against the trace. It passes on the final netlist of
-run r16 (``make own-scan``, one of ``make own-checks``).
+run r20 (``make own-scan``, one of ``make own-checks``).
