@@ -130,8 +130,8 @@ test or run exists and passes.
        and the structural spread is held within about 45 ps; the miss is listed with its
        best figure if three tree designs built to the budget miss it.
      - the plan's budget table (Clock tree and power) with r12's calibration; tree trials
-       r13a to r13h; r16 routed: latest flip-flop 439.9 ps at SS, skew 269.0 ps at SS and
-       223.8 ps at FF (check-clocks), a miss listed in signoff/pending after three designs
+       r13a to r13h; r20 routed: latest flip-flop 440.0 ps at SS, skew 269.2 ps at SS and
+       223.9 ps at FF (check-clocks), a miss listed in signoff/pending after three designs
        (r12, the spine of r13 to r16, the balanced tree r17)
    * - DR-16
      - Clock slew at TT within 60 ps at every register clock pin limits a BUFx16f leaf to
@@ -153,7 +153,7 @@ test or run exists and passes.
        367 ps is with OCV. The miss at the tree estimate stands; the far path's levels (the
        16 ribs on the fifth repeater, the rib wire to the north and south rows) are the
        listed levers, and the routed figure decides.
-     - r16 routed, check-clocks: latest flip-flop 439.9 ps at SS, a miss (README)
+     - r20 routed, check-clocks: latest flip-flop 440.0 ps at SS, a miss
    * - CR-2
      - The table's rib and leaf delays (28 to 31 ps) sit under the kit's own figures at their
        loads (about 32 ps at 45 fF, 37 ps at 60 fF) and assume 20 ps input slew.
@@ -173,7 +173,7 @@ test or run exists and passes.
        registers, so it was not taken into a full run.
      - balanced-tree trials r17a to r17e at the tree stage: r17a skew 93.5 ps at SS and 74.5 ps
        at FF (spine tree r16: 204.7 and 153.5), latest flip-flop 386.5 ps, 0 of 19 macros 15 ps
-       ahead; r16 routed, check-clocks (README)
+       ahead; r20 routed, check-clocks: skew 269.2 ps at SS and 223.9 ps at FF
    * - CR-4
      - One BIST controller near the pin launches into all 19 macros, so a far macro must lead
        a padded near branch, and 15 ps of lead may not cover 50 ps of macro hold with the

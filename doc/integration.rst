@@ -11,14 +11,15 @@ The views and figures below come from run r20, the release candidate, which was 
 clean checkout in an empty build folder. r20 is not signed off. Its sign-off record run fails
 electrical and leaves slack, clocks and DRC open. Electrical fails only because the project's
 list of open misses still holds an entry for slew, which r20 no longer misses, since every slew
-and capacitance item passes. The clock tree misses the plan's limits. The flow's clock report
-with OCV gives the latest ``clk`` sink at 440.0 ps at SS against 350 ps, and a skew of 269.2 ps
-at SS and 212.7 ps at FF against 80 ps, while ``axi_clk`` ends at 283.5 ps, within its 420 ps.
-Sign-off reports clock slew at TT of up to 103.8 ps against 60 ps on 155 clock pins, and port
-skew of up to 82.4 ps against 47.05 ps at 15 of 461 port registers. It also reports setup -6.3
-ps at SS in func and bist on 3 endpoints, hold -5.3 ps at FF in every mode on 10 endpoints
-(met at SS and TT), output hold -4.6 ps at ``s_axi_wready`` in shift at FF and one via spacing
-marker in its DRC deck. Every figure here will be renewed from the run that is signed off.
+and capacitance item passes. The clock tree misses the plan's limits. The project's
+check-clocks measures the latest ``clk`` sink at 440.0 ps at SS against 350 ps, and a skew of
+269.2 ps at SS and 223.9 ps at FF against 80 ps, while ``axi_clk`` ends at 283.5 ps, within its
+420 ps. Sign-off reports clock slew at TT of up to 103.8 ps against 60 ps on 155 clock pins,
+and port skew of up to 82.4 ps against 47.05 ps at 15 of 461 port registers. It also reports
+setup -6.3 ps at SS in func and bist on 3 endpoints, hold -5.3 ps at FF in every mode on 10
+endpoints (met at SS and TT), output hold -4.6 ps at ``s_axi_wready`` in shift at FF and one
+via spacing marker in its DRC deck. Every figure here will be renewed from the run that is
+signed off.
 
 Delivery
 --------
