@@ -25,7 +25,7 @@ test or run exists and passes.
      - high
      - ``axi_phase`` from the SoC, registered, enables the divider's clock gate, so
        ``axi_clk`` keeps the SoC's phase and runs during reset.
-     - bench: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r16 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings (the one setup miss is on a half-window register of clk); single-corner view of r12 equal to sign-off
+     - bench: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r20 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings, with no miss on ``axi_clk`` (the three setup misses are on half-window registers of clk); single-corner view of r12 equal to sign-off
    * - DR-2
      - ``rst_n`` falling mid-cycle with valid and ready high let the DMA retire a beat that the
        reset then dropped, and AXI outputs fell at any point of the cycle.
@@ -39,7 +39,7 @@ test or run exists and passes.
      - medium
      - ``axi_clk`` runs during reset and the AXI domain resets synchronously. Core resources
        answer SLVERR while the core is in reset.
-     - four-state Icarus run of the synthesized and the final netlist (make check-four-state, r11 and r16): passes; sign-off gatesim on r16's final netlist: 24 of 24 gate-level runs from random and all-ones starts pass
+     - four-state Icarus run of the synthesized and the final netlist (make check-four-state, r11, r16 and r20): passes; sign-off gatesim on r20's final netlist: 24 of 24 gate-level runs from random and all-ones starts pass
    * - DR-4
      - A table load spread over horizontal blanks changed the table across about 256 shown
        lines, and one line needed rows 69 to 78 against a six-row window.
@@ -93,12 +93,12 @@ test or run exists and passes.
      - medium
      - Macro clock pins are clocked at least 15 ps (FF) ahead of their launching registers,
        inside the 80 ps skew limit.
-     - first clock tree trial (runs, r07): macros clocked up to 241 ps late at FF; r11 and r12 (trunk and H-tree): 17 of 19 macros less than 15 ps ahead at FF at global route; budget tree at the tree stage: 4 of 19 met (r13), 8 of 19 with the macros' own feeds from the spine (r15), the half macros in the northeast 25 to 68 ps behind a BIST launcher near the pin; r16 routed (the flow's final clock report): 9 of 19, the half block's eight macros 13 to 123 ps behind; open (CR-4)
+     - first clock tree trial (runs, r07): macros clocked up to 241 ps late at FF; r11 and r12 (trunk and H-tree): 17 of 19 macros less than 15 ps ahead at FF at global route; budget tree at the tree stage: 4 of 19 met (r13), 8 of 19 with the macros' own feeds from the spine (r15), the half macros in the northeast 25 to 68 ps behind a BIST launcher near the pin; r20 routed (the flow's final clock report): 9 of 19, the half block's eight macros 14 to 123 ps behind; open (CR-4)
    * - DR-12
      - A synchronous reset on every flip-flop put a gate in front of every capture register.
      - medium
      - Only control registers are reset. Capture, window and pipeline registers have none.
-     - make check-capture: 3,360 of 3,360 read pins straight to a capture flip-flop on the synthesized netlist and on the r11 tree database; the read-data nets are dont-touch for repair from global route on; final netlists of r11, r12 and r16: 3,360 of 3,360, passes
+     - make check-capture: 3,360 of 3,360 read pins straight to a capture flip-flop on the synthesized netlist and on the r11 tree database; the read-data nets are dont-touch for repair from global route on; final netlists of r11, r12, r16 and r20: 3,360 of 3,360, passes
    * - DR-13
      - A centre-fed balanced tree drives four-way branches on half of the path, so the pin to
        the far tile driver cost about 256 ps against a budget of 200 ps for a line of
@@ -130,8 +130,8 @@ test or run exists and passes.
        and the structural spread is held within about 45 ps; the miss is listed with its
        best figure if three tree designs built to the budget miss it.
      - the plan's budget table (Clock tree and power) with r12's calibration; tree trials
-       r13a to r13h; r16 routed: latest flip-flop 439.9 ps at SS, skew 269.0 ps at SS and
-       223.8 ps at FF (check-clocks), a miss listed in signoff/pending after three designs
+       r13a to r13h; r20 routed: latest flip-flop 440.0 ps at SS, skew 269.2 ps at SS and
+       223.9 ps at FF (check-clocks), a miss listed in signoff/pending after three designs
        (r12, the spine of r13 to r16, the balanced tree r17)
    * - DR-16
      - Clock slew at TT within 60 ps at every register clock pin limits a BUFx16f leaf to
@@ -140,9 +140,10 @@ test or run exists and passes.
      - Leaves are BUFx16f with at most 80 flip-flops and about 60 fF, clock-gate copies are
        ICGx8DC with at most about 40 fF, which switch faster than an ICGx4 at 25 fF, and
        spine repeaters are at most 130 um apart.
-     - sign-off clocks (clock slew at TT at register clock pins) on r16: 103.8 ps at 155 of
-       22,648 pins, a miss on leaf nets routed on the signal layers; leaf slews at SS on the
-       tree estimate at most 47.8 ps (leaves) and 40.0 ps (copies), r13h
+     - sign-off clocks (clock slew at TT at register clock pins) on r20: 103.8 ps at 155 of
+       22,648 pins, a miss on leaf nets routed on the signal layers (r16's route, which r20
+       keeps); leaf slews at SS on the tree estimate at most 47.8 ps (leaves) and 40.0 ps
+       (copies), r13h
    * - CR-1
      - The tree's budget table summed to about 367 ps at SS, and a reviewer read it as before
        OCV, which would give about 385 ps; even with the routed spine 10% faster the latest
@@ -152,7 +153,7 @@ test or run exists and passes.
        367 ps is with OCV. The miss at the tree estimate stands; the far path's levels (the
        16 ribs on the fifth repeater, the rib wire to the north and south rows) are the
        listed levers, and the routed figure decides.
-     - r16 routed, check-clocks: latest flip-flop 439.9 ps at SS, a miss (README)
+     - r20 routed, check-clocks: latest flip-flop 440.0 ps at SS, a miss
    * - CR-2
      - The table's rib and leaf delays (28 to 31 ps) sit under the kit's own figures at their
        loads (about 32 ps at 45 fF, 37 ps at 60 fF) and assume 20 ps input slew.
@@ -172,7 +173,7 @@ test or run exists and passes.
        registers, so it was not taken into a full run.
      - balanced-tree trials r17a to r17e at the tree stage: r17a skew 93.5 ps at SS and 74.5 ps
        at FF (spine tree r16: 204.7 and 153.5), latest flip-flop 386.5 ps, 0 of 19 macros 15 ps
-       ahead; r16 routed, check-clocks (README)
+       ahead; r20 routed, check-clocks: skew 269.2 ps at SS and 223.9 ps at FF
    * - CR-4
      - One BIST controller near the pin launches into all 19 macros, so a far macro must lead
        a padded near branch, and 15 ps of lead may not cover 50 ps of macro hold with the
@@ -181,8 +182,9 @@ test or run exists and passes.
      - The macros take the driver nearest their target lead; where no driver is early
        enough, the hold is repaired outside the channels on the macro input paths, which the
        requirements allow (only the read-data nets are kept free of cells).
-     - DR-11 table of the tree report; routed hold on r16 at the macro inputs: +74.9 ps at SS
-       and +4.9 ps at FF (the flow's single-corner view, func), met with repair buffers
+     - DR-11 table of the tree report; routed hold on r20 at the macro inputs: +74.9 ps at SS
+       and +5.2 ps at FF (the flow's timing view, func, one corner a session), met with repair
+       buffers
    * - CR-5
      - ``axi_clk`` has no phase at the boundary, so the AXI ports could lose a core cycle.
      - high
@@ -195,13 +197,13 @@ test or run exists and passes.
      - No change: ``test_mode`` opens every clock gate through its test enable, the copies
        share the original gate's enable and test-enable nets, and shift is timed on
        ``scan_clk`` (plan, section Clocks, resets and modes).
-     - make check-scan on r16's final netlist; sign-off slack in shift (r16)
+     - make check-scan on r20's final netlist; sign-off slack in shift (r20)
    * - CR-7
      - The plan states no clock slew limit for the tree.
      - medium
      - Clock slew is held by sign-off's clocks check at TT (60 ps at register clock pins); the
        constraints set no clock-path transition limit.
-     - sign-off clocks on r16: 103.8 ps, a miss
+     - sign-off clocks on r20: 103.8 ps, a miss
    * - CR-8
      - The plan routes signals on M2 to M7, while the requirements allow M1 to M7.
      - low
@@ -214,7 +216,7 @@ test or run exists and passes.
      - low
      - No change: the output registers sit at the east edge with no logic after them; the
        port budget is judged by sign-off.
-     - sign-off sdc and slack on r13
+     - sign-off sdc (32 of 32) and slack on r20: no miss at the pixel outputs
    * - R2-1
      - The half layer's extent and the source point at the gaze were not stated. A renderer
        that drew it full-field would be displaced by 220 source columns at gaze x 1,000.

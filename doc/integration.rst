@@ -7,17 +7,19 @@ divides its own AXI clock, and it is configured over AXI4-Lite. Ports, registers
 rules are in the Nyons-FVU interface note, the scan and BIST procedures in the Nyons-FVU test
 note and every pin's place in the Nyons-FVU pins table.
 
-The views and figures below come from run r16, the latest routed database. r16 is not signed
-off, and sign-off fails it on its DRC deck and leaves slack, clocks and electrical open. Its
-clock tree misses the plan's limits. The project's check-clocks measures the latest ``clk``
-sink at 439.9 ps at SS against 350 ps, and a skew of 269.0 ps at SS and 223.8 ps at FF against
-80 ps, while ``axi_clk`` ends at 283.5 ps, within its 420 ps. Sign-off reports clock slew at TT
-of up to 103.8 ps against 60 ps on 155 clock pins, and port skew of up to 82.3 ps against 47.05
-ps at 15 of 461 port registers. It also reports setup -12.1 ps at SS in func and bist on 4
-endpoints, hold -0.2, -31.4 and -49.3 ps at SS, TT and FF in every mode, output hold -4.6 ps at
-``s_axi_wready`` in shift at FF, 114 pins over the 320 ps slew limit at SS (worst 752 ps, at
-the test enable of two clock-gate copies) and one via spacing marker in its DRC deck. Every
-figure here will be renewed from the final run.
+The views and figures below come from run r20, the release candidate, which was built from a
+clean checkout in an empty build folder. r20 is not signed off. Its sign-off record run fails
+electrical and leaves slack, clocks and DRC open. Electrical fails only because the project's
+list of open misses still holds an entry for slew, which r20 no longer misses, since every slew
+and capacitance item passes. The clock tree misses the plan's limits. The project's
+check-clocks measures the latest ``clk`` sink at 440.0 ps at SS against 350 ps, and a skew of
+269.2 ps at SS and 223.9 ps at FF against 80 ps, while ``axi_clk`` ends at 283.5 ps, within its
+420 ps. Sign-off reports clock slew at TT of up to 103.8 ps against 60 ps on 155 clock pins,
+and port skew of up to 82.4 ps against 47.05 ps at 15 of 461 port registers. It also reports
+setup -6.3 ps at SS in func and bist on 3 endpoints, hold -5.3 ps at FF in every mode on 10
+endpoints (met at SS and TT), output hold -4.6 ps at ``s_axi_wready`` in shift at FF and one
+via spacing marker in its DRC deck. Every figure here will be renewed from the run that is
+signed off.
 
 Delivery
 --------
@@ -80,27 +82,27 @@ parasitics and the SDC's driving cells and derates removed. The mean is taken ov
 The bist sessions give the same figures. The models carry the earliest and the latest as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
-.. list-table:: Insertion delay of clk, ps (run r16, routed, extracted)
+.. list-table:: Insertion delay of clk, ps (run r20, routed, extracted)
    :header-rows: 1
 
    * - corner
      - core registers and macros: earliest / mean / latest
      - AXI registers: earliest / mean / latest
    * - SS
-     - 172.4 / 316.5 / 410.2
+     - 172.4 / 316.6 / 410.3
      - 231.7 / 246.2 / 261.3
    * - TT
-     - 134.4 / 250.9 / 347.1
+     - 134.4 / 251.0 / 347.3
      - 176.9 / 189.7 / 203.6
    * - FF
-     - 114.5 / 216.6 / 315.8
+     - 114.5 / 216.7 / 316.0
      - 148.3 / 160.4 / 174.1
 
 We recommend balancing against the mean of the core registers. The spread of 238 ps at SS is
-r16's open clock miss against a skew limit of 80 ps, and the latest arrival is above the
+r20's open clock miss against a skew limit of 80 ps, and the latest arrival is above the
 plan's 350 ps. The earliest sinks are macro clock pins. With OCV the macros arrive from
-170.8 ps at SS, and the flip-flops alone span 258.8 to 439.9 ps (the flow's final clock
-report, run r16).
+170.8 ps at SS, and the flip-flops alone span 258.8 to 440.0 ps (the flow's final clock
+report, run r20).
 
 ``axi_clk`` is made inside the block. A clock gate in ``fvu_clock_divider`` passes every second
 ``clk`` pulse, so ``axi_clk`` (1,882 ps) rises with every second rising edge of ``clk`` and is
@@ -167,7 +169,7 @@ Scan and BIST
 -------------
 
 The 24 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 943 or 944 flip-flops each
-(run r16). Memory BIST runs March C- on all 19 macros at once in about 2,600 core cycles and
+(run r20). Memory BIST runs March C- on all 19 macros at once in about 2,600 core cycles and
 reports one fail bit per macro in ``BIST_RESULT``. Both are described in the Nyons-FVU test
 note, with the chain file and the register sequence.
 
@@ -180,7 +182,7 @@ to west) and M9 (running south to north), 1.6 um wide at a pitch of 21.6 um for 
 rails at 0.54 um, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um, and M5 straps over the
 macros, whose own supply pins are M4 stripes.
 
-.. list-table:: Power and static IR drop (run r16, sign-off)
+.. list-table:: Power and static IR drop (run r20, sign-off)
    :header-rows: 1
 
    * - figure
@@ -244,13 +246,13 @@ without clock uncertainty, so the SoC's own derates and uncertainty apply to the
 constant response bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` and the ignored address bits
 ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have none either. The clock-to-output arcs are
 the latest figure. For hold at the SoC the earliest clock-to-output is listed in the models'
-record (``reports/models.txt``). At FF it is 328.2 ps for the pixel output, 211.2 ps for the
-register port and 303.9 ps for the stream readies (run r16).
+record (``reports/models.txt``). At FF it is 328.4 ps for the pixel output, 211.2 ps for the
+register port and 303.9 ps for the stream readies (run r20).
 
-The func and bist models agree within 0.1 ps on every arc at every corner on run r16, since
+The func and bist models agree within 0.1 ps on every arc at every corner on run r20, since
 the BIST select changes no path from or to a port. Both are delivered, and either serves.
 
-.. list-table:: Worst port figures of the func models, ps (run r16)
+.. list-table:: Worst port figures of the func models, ps (run r20)
    :header-rows: 1
 
    * - ports
@@ -281,7 +283,7 @@ the BIST select changes no path from or to a port. Both are delivered, and eithe
    * - register port in
      - setup / hold
      - 535.8 / 205.3
-     - 332.0 / 164.3
+     - 332.0 / 164.4
      - 221.1 / 143.4
    * - register port out, ``irq``
      - clock to output
@@ -290,9 +292,9 @@ the BIST select changes no path from or to a port. Both are delivered, and eithe
      - 256.2
    * - pixel output
      - clock to output
-     - 609.3
-     - 464.5
-     - 396.4
+     - 609.5
+     - 464.7
+     - 396.5
 
 The inputs' hold figures of 143 to 244 ps and the negative setup figures come from the clock
 insertion inside the block, which the SoC's tree balances when it clocks the pin that much
@@ -307,38 +309,38 @@ every output.
 
 The kit has one extraction rule set (``rcx_patterns.rules``, one density model) and no
 corner rules, so the flow's one extraction serves SS, TT and FF, and the three SPEF files are
-the same file. Wire capacitance is 249.5 pF at every corner (run r16, sign-off). A SoC that
+the same file. Wire capacitance is 249.6 pF at every corner (run r20, sign-off). A SoC that
 needs RC corners must extract the block again with its own rules.
 
 The standalone SDC files were written by OpenSTA from the block's SDC, one session for each
 mode at SS on the routed parasitics, and source no other file. Read back with the netlist and
 the SS parasitics in OpenSTA, each gives the worst slacks of the block's SDC in its mode:
 
-.. list-table:: Worst slack at SS, ps (run r16)
+.. list-table:: Worst slack at SS, ps (run r20)
    :header-rows: 1
 
    * - mode
      - setup
      - hold
    * - func
-     - -12.1
-     - -0.2
+     - -6.3
+     - 11.4
    * - bist
-     - -12.1
-     - -0.2
+     - -6.3
+     - 11.4
    * - shift
      - 530.9
      - 11.4
 
-Read at TT and FF, the func file gives setup +141.0 and +203.7 ps and hold -31.4 and -49.3
-ps (run r16). Sign-off, which places the budgets at each corner's own mean clock arrival,
-reports setup +129.9 and +187.8 ps there, with the same hold.
+Read at TT and FF, the func file gives setup +140.9 and +203.6 ps and hold +8.1 and -5.3 ps
+(run r20). Sign-off, which places the budgets at each corner's own mean clock arrival,
+reports setup +129.8 and +187.8 ps there, with the same hold (run r20).
 
 The port budgets of these files name a register clock pin inside the block as reference
 (``-reference_pin``), so they serve with the netlist, not with the models. In shift the
 files hold ``test_mode`` at 1, and OpenSTA then passes no clock edge through a clock gate whose
 test enable is held, so the registers behind the gates are not timed. The project's sign-off
-reports setup +519.9 ps and hold -0.2 ps in shift at SS (run r16), the hold at the same scan
+reports setup +519.0 ps and hold +11.4 ps in shift at SS (run r20), the hold at the same scan
 connection as in func. A SoC that times shift in OpenSTA should lift the case analysis on
 ``test_mode``, since the gates' clock arc is the same with the enable free.
 
@@ -353,6 +355,7 @@ their own. So these figures are estimates:
 - the clock insertion at the macros' clock pins, whose loads come from the typical view;
 - the macro power and with it the total power and the IR drop.
 
-The block's worst slacks of r16 are not on macro paths. The worst setup at SS lies in the half
-buffer's window registers, and the worst hold at every corner on scan connections between
-capture registers of ``half_line[0]`` (standalone func SDC read back, run r16).
+The block's worst slacks of r20 are not on macro paths. The worst setup at SS lies in the half
+buffer's window registers, and the worst hold at every corner on scan connections, from
+``upscaler_half`` into ``upscaler_quarter`` at SS and TT and inside the quarter buffer at FF
+(sign-off, func, run r20).
