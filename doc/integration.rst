@@ -8,10 +8,10 @@ rules are in the Nyons-FVU interface note, the scan and BIST procedures in the N
 note and every pin's place in the Nyons-FVU pins table.
 
 The views and figures below come from run r20, the release candidate, which was built from a
-clean checkout in an empty build folder. r20 is not signed off. Its sign-off record run fails
-electrical and leaves slack, clocks and DRC open. Electrical fails only because the project's
-list of open misses still holds an entry for slew, which r20 no longer misses, since every slew
-and capacitance item passes. The clock tree misses the plan's limits. The project's
+clean checkout in an empty build folder. r20 is not signed off. Its sign-off record run leaves slack, clocks and DRC
+open. It also failed electrical, but only on an entry for slew in the project's list of open
+misses that r20 no longer needed, because every slew and capacitance item passes; that entry
+has been removed. The clock tree misses the plan's limits. The project's
 check-clocks measures the latest ``clk`` sink at 440.0 ps at SS against 350 ps, and a skew of
 269.2 ps at SS and 223.9 ps at FF against 80 ps, while ``axi_clk`` ends at 283.5 ps, within its
 420 ps. Sign-off reports clock slew at TT of up to 103.8 ps against 60 ps on 155 clock pins,
