@@ -183,7 +183,7 @@ test or run exists and passes.
        enough, the hold is repaired outside the channels on the macro input paths, which the
        requirements allow (only the read-data nets are kept free of cells).
      - DR-11 table of the tree report; routed hold on r20 at the macro inputs: +74.9 ps at SS
-       and +5.2 ps at FF (the flow's timing view, func, one corner a session), met with repair
+       and +5.3 ps at FF (the flow's timing view, func, one corner a session), met with repair
        buffers
    * - CR-5
      - ``axi_clk`` has no phase at the boundary, so the AXI ports could lose a core cycle.

@@ -221,6 +221,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - router 0 markers; drc not run
      - r16 +0.1%
      - r19_eco_scan_hold.rst
+   * - r20
+     - 5bad727
+     - release 1.0: clean checkout of 0cb10d7, make final from an empty build folder, record and release runs of signoff, make handoff
+     - -6.3 (SS, signoff)
+     - -11.4
+     - -6.3
+     - -5.3 (FF, signoff); +11.4 SS, +8.1 TT
+     - 0
+     - router 0 markers; signoff drc: 1 (V1.S.2)
+     - 21,068
+     - release_1.0.rst, r20_excerpts.txt, r20_routed.png
    * - r17a to r17e
      - 5bad727
      - tree stage on r16's placement, trials of the wire-balanced tree (trunk and H-tree)
