@@ -49,7 +49,8 @@ sdc, macros, routing, goals and faults (7 of 7) pass; antenna, levels, frozen, r
 record have nothing to judge. Electrical failed on one item only: its entry in
 ``signoff/pending`` held no miss, since no pin exceeds the slew, capacitance or fanout limits
 (worst slew 319.6 ps at SS). The entry was removed after the run (e7cc712). The release run gives
-the same figures: its record check passes (all 20 figures equal those the record run wrote),
+the same figures: its record check passes (20 of 20 items, against the 18 figures the record run
+wrote),
 and under the release bars the open items of drc, slack and clocks fail, with electrical.
 
 Open items, as ``signoff/pending`` lists them after the run:

@@ -43,7 +43,7 @@ Closed:
   corners, ir, exceptions, constrained, sdc, macros, routing, goals and faults (7 of 7) pass.
   antenna is N/A because the kit's technology LEF has no antenna rules, rebuilt and frozen
   because nothing is listed, and levels because there is no hardened block; record wrote
-  runs/signoff.csv, and in the release run it compared the same 20 figures and passed.
+  18 figures to runs/signoff.csv, and the release run's record check passed (20 of 20 items).
 - Electrical on r20: no pin over the slew, capacitance or fanout limits at any corner (worst
   slew 319.6 ps at SS). The check failed in both runs on one item only, the pending entry
   for slew that no longer held a miss; the entry was removed after the runs (e7cc712).
