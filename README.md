@@ -165,8 +165,8 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`) and `signoff run --early` on the
 placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of 47ba6a1 with an empty HOME ran
-it green in about 20 minutes. The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; a clean clone of e7cc712 with an empty HOME ran
+it green in 21 minutes. The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree, global and detailed routing, the post-route ECO stage
 (`flow/eco.mk`: slew and setup at SS, hold at FF outside the macro channels, incremental and
 detailed routes of the changed nets) and extraction to the GDS. `make signoff` rebuilds
