@@ -17,6 +17,9 @@ ended with exit code 1 and the message below.
    * - eco.tcl, setup-critical list of the SS pass
      - the FF pass in a folder without ``eco_setup_critical.txt``
      - ``no list of setup-critical endpoints from the SS pass: .../eco_setup_critical.txt``
+   * - eco.tcl, global routes
+     - r16's placed database (no global route)
+     - ``the database holds no global routes``
    * - eco_route.tcl, entry check
      - r19's FF-pass database with the guides of one unrouted net (``_000440_``) cleared
      - ``net _000440_ has neither wires nor guides``
@@ -27,6 +30,6 @@ ended with exit code 1 and the message below.
      - ``ECO_REROUTE_NETS=no_such_net``
      - ``ECO_REROUTE_NETS names no_such_net, which the database does not hold``
 
-Not yet seen to fail: eco.tcl's checks that no clock net was changed, that the database
-holds global routes, and that no new cell of the hold pass lies in a macro channel. Each needs
+Not yet seen to fail: eco.tcl's checks that no clock net was changed and that no new cell of
+the hold pass lies in a macro channel. Each needs
 a repair pass on a planted database (about four minutes at full size), and none was run.

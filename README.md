@@ -99,9 +99,9 @@ Open (the misses stand in `signoff/pending` with their figures and causes):
   the deck sampled, as on r16. The router's rules do not include it, and the flow has no DRC
   repair on the routed database.
 - The ECO touches about 1,545 nets (94 in its slew and setup pass, 1,451 in its hold pass),
-  more than the tens to hundreds an ECO should touch. Five of its eight checks were seen to
-  fail on planted inputs; the checks for a changed clock net, for missing global routes and
-  for new cells in a channel have not been (runs/eco_check_faults.rst). Its first detailed route stops on DRT-1231 at the same scan input in every run
+  more than the tens to hundreds an ECO should touch. Six of its eight checks were seen to
+  fail on planted inputs; the checks for a changed clock net and for new cells in a channel
+  have not been (runs/eco_check_faults.rst). Its first detailed route stops on DRT-1231 at the same scan input in every run
   and routes clean on the retry, which costs about 15 minutes.
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
