@@ -58,7 +58,8 @@ Closed:
   `quarter_line[7]` (the flow's single-corner view of r20's final database and extraction).
   Hold at the macro inputs: +74.9 ps at SS and +5.3 ps at FF, same view.
 - Global route with no overflow (11 iterations), detailed route with no marker (7 passes), the
-  ECO's reroute with no marker (r16's route, runs/r16_routed.rst; r20's ECO, runs/r19).
+  ECO's reroute with no marker (r16's route, runs/r16_routed.rst; r20's ECO,
+  runs/r19_eco_scan_hold.rst).
 - Global-route convergence: the spine and ribs' double width kept r13's global route from
   converging; at single width the same database converges in 12 iterations
   (runs/r16_single_width_clock.rst).
