@@ -127,6 +127,7 @@ ci:
 	$(MAKE) --no-print-directory place NUM_CORES=8 && \
 	FLOW_INPUT=$(OUT)/place.odb $(OPENROAD) flow/check_floorplan.tcl && \
 	$(MAKE) --no-print-directory check-capture check-vt check-four-state && \
+	$(MAKE) --no-print-directory check-v1 V1_INPUT=tests/faults/v1_stand_in.def && \
 	$(SIGNOFF) --early $(OUT)/place.odb --out $(CI_OUT)/early; \
 	flow=$$?; wait; cat $(CI_OUT)/function.log; \
 	test $$flow -eq 0 && test "$$(cat $(CI_OUT)/function.status)" = 0
@@ -136,7 +137,7 @@ ci:
 # signoff and the project's own checks on the final views. Each part runs even when another
 # fails, and the target fails if any did. The log of signoff is in $(BUILD_DIR)/signoff.log.
 FINAL = $(OUT)/final
-OWN_CHECKS = own-scan own-four-state own-capture own-vt own-floorplan own-clocks
+OWN_CHECKS = own-scan own-four-state own-capture own-vt own-floorplan own-clocks own-v1
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 # SIGNOFF_ARGS adds options to the run, such as --release --record for a release.
@@ -160,6 +161,8 @@ own-floorplan:
 	CHECK_UTILIZATION_MAX=70 FLOW_INPUT=$(FINAL)/6_final.odb $(OPENROAD) flow/check_floorplan.tcl
 own-clocks:
 	$(MAKE) --no-print-directory check-clocks CLOCKS_INPUT=$(FINAL)/6_final.odb CLOCKS_SPEF=$(FINAL)/6_final.spef
+own-v1:
+	$(MAKE) --no-print-directory check-v1 V1_INPUT=$(FINAL)/6_final.def
 
 # LAYOUT PICTURE
 # make picture PICTURE_INPUT=<odb> PICTURE=runs/<name>.png

@@ -20,7 +20,10 @@ CHECK_SHOW = grep -v -e '^\[INFO' -e '^\[WARNING STA-1212'
 CLOCKS_INPUT ?= $(CHECK_BUILD)/final/6_final.odb
 CLOCKS_SPEF ?= $(CHECK_BUILD)/final/6_final.spef
 
-.PHONY: checks check-capture check-vt check-four-state check-scan check-clocks
+V1_INPUT ?= $(CHECK_BUILD)/final/6_final.def
+V1_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+.PHONY: checks check-capture check-vt check-four-state check-scan check-clocks check-v1
 
 checks: check-capture check-vt check-four-state check-scan
 
@@ -80,3 +83,9 @@ check-clocks:
 
 # Including this file leaves the main makefile's default goal as it was
 .DEFAULT_GOAL := $(CHECKS_SAVED_GOAL)
+
+# V1 corner-to-corner spacing over the whole die, on the routed DEF (sign-off's deck samples
+# windows of the die)
+check-v1:
+	@test -n "$(V1_LEFS)" || { echo "check-v1: FAIL, no cell LEFs in $(PLATFORM_DIR)/lef"; exit 1; }
+	@python3 flow/check_v1.py $(V1_INPUT) $(V1_LEFS)

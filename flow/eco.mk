@@ -1,8 +1,10 @@
 # POST-ROUTE ECO
-# Between route and final: slew and setup repaired at SS, then hold at FF, each pass in a
-# session of its own on its input's parasitics, extracted in a session before it, with
-# incremental global routes; the changed nets are then routed in detail, extracted and timed
-# in the single-corner view.
+# Between route and final, four passes, each in a session of its own on its input's
+# parasitics, extracted in a session before it, with incremental global routes: the clock pass
+# splits the clock leaves over the slew target and moves clock gates off a V1 spacing conflict;
+# the SS pass repairs slew and setup; the FF pass repairs hold in the flow's mode, and the shift
+# pass hold in shift mode. The changed nets are then routed in detail, extracted and timed in
+# the single-corner view.
 include flow/timing_view.mk
 
 ECO_SCRIPTS = $(addprefix flow/,corner_libs.tcl clock_report.tcl eco_extract.tcl eco.tcl corners.tcl eco_route.tcl)
@@ -20,10 +22,14 @@ eco-route: route
 	  mkdir -p $(ECO) && \
 	  $(call run_step,eco_extract,$(OUT)/route.odb,$(ECO)/route.spef) && \
 	  mv $(LOGS)/eco_extract.log $(LOGS)/eco_extract_route.log && \
-	  echo "  eco SS" && ECO_CORNER=SS ECO_SPEF=$(ECO)/route.spef $(call run_eco,$(OUT)/route.odb,$(ECO)/eco_SS.odb,eco_SS) && \
+	  echo "  eco clock" && ECO_CORNER=SS ECO_MODE=clock ECO_SPEF=$(ECO)/route.spef $(call run_eco,$(OUT)/route.odb,$(ECO)/eco_clock.odb,eco_clock) && \
+	  $(call run_step,eco_extract,$(ECO)/eco_clock.odb,$(ECO)/eco_clock.spef) && \
+	  echo "  eco SS" && ECO_CORNER=SS ECO_SPEF=$(ECO)/eco_clock.spef $(call run_eco,$(ECO)/eco_clock.odb,$(ECO)/eco_SS.odb,eco_SS) && \
 	  $(call run_step,eco_extract,$(ECO)/eco_SS.odb,$(ECO)/eco_SS.spef) && \
 	  echo "  eco FF" && ECO_CORNER=FF ECO_SPEF=$(ECO)/eco_SS.spef $(call run_eco,$(ECO)/eco_SS.odb,$(ECO)/eco_FF.odb,eco_FF) && \
-	  $(call eco_route,$(ECO)/eco_FF.odb,$(OUT)/route_eco.odb),\
+	  $(call run_step,eco_extract,$(ECO)/eco_FF.odb,$(ECO)/eco_FF.spef) && \
+	  echo "  eco shift" && ECO_CORNER=FF ECO_MODE=shift ECO_SPEF=$(ECO)/eco_FF.spef $(call run_eco,$(ECO)/eco_FF.odb,$(ECO)/eco_shift.odb,eco_shift) && \
+	  $(call eco_route,$(ECO)/eco_shift.odb,$(OUT)/route_eco.odb),\
 	  $(OUT)/route_eco.odb)
 
 # $(1) input database, $(2) output database, $(3) log

@@ -1,4 +1,9 @@
-# Run once for each corner of the ECO (ECO_CORNER): SS repairs slew and setup, FF repairs hold.
+# Run once for each pass of the ECO (ECO_CORNER, ECO_MODE): the clock pass (SS, ECO_MODE clock)
+# splits the clock leaves over the slew target and moves clock gates whose pins the router
+# reached too close to the gate's own V1 cuts; the SS pass in the flow's mode repairs slew and
+# setup; the FF pass in the flow's mode repairs hold; the shift pass (FF, ECO_MODE shift)
+# repairs the hold that only shift mode sees (the port budgets there count from scan_clk's mean
+# arrival, so the early AXI registers missed output hold at s_axi_wready and irq in r20).
 # One corner a session, for the same reason as the timing view: with both loaded, axi_clk
 # gets the slow latency up to its divider at the fast corner too.
 suppress_message STA 1212
@@ -6,6 +11,17 @@ set corner $::env(ECO_CORNER)
 if {$corner ni {SS FF}} {
   error "ECO_CORNER $corner is not one of SS, FF"
 }
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "flow"}]
+if {$eco_mode ni {flow shift clock}} {
+  error "ECO_MODE $eco_mode is not one of flow, shift, clock"
+}
+if {$eco_mode eq "shift" && $corner ne "FF"} {
+  error "the shift pass repairs hold and runs at FF only"
+}
+if {$eco_mode eq "clock" && $corner ne "SS"} {
+  error "the clock pass judges clock slew and runs at SS only"
+}
+set pass [expr {$eco_mode eq "flow" ? $corner : $eco_mode}]
 set reports $::env(FLOW_REPORTS)
 set work [file dirname $::env(FLOW_OUTPUT)]
 
@@ -25,14 +41,21 @@ if {![grt::have_routes]} {
 # PARASITICS
 # From flow/eco_extract.tcl on this pass's input database (ECO_SPEF). The kit has one
 # extraction rule set, used at both corners. Nets whose wires an earlier pass destroyed are
-# extracted without wire.
+# not in the SPEF (r20: none of the 94 nets that the SS pass left unrouted), so they keep the
+# global-route estimates below.
 set spef $::env(ECO_SPEF)
 read_parasitics $spef
 
 # CONSTRAINTS
 # The flow's mode (SIGNOFF_MODE unset) times the scan and BIST paths at the core period with
-# the functional ones, so one pass covers the three modes of sign-off.
+# the functional ones, so one pass covers the three modes of sign-off, but for the port
+# budgets of shift mode, which the shift pass reads with sign-off's shift constraints.
 set ::clock_tree_built 1
+if {$eco_mode eq "shift"} {
+  set ::env(SIGNOFF_MODE) shift
+} else {
+  unset -nocomplain ::env(SIGNOFF_MODE)
+}
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -49,12 +72,392 @@ estimate_parasitics -global_routing
 read_parasitics $spef
 puts "slew violations: [sta::max_slew_violation_count]"
 
+# MACRO CHANNELS
+# A channel lies between a mirrored macro and the macro its pins face, over their common
+# height, as in the floorplan reports.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set channels {}
+foreach left $macros {
+  if {[$left getOrient] ne "MY"} {
+    continue
+  }
+  set left_box [$left getBBox]
+  foreach right $macros {
+    set right_box [$right getBBox]
+    if {[$right getOrient] ne "R0" || [$right_box xMin] <= [$left_box xMax]
+        || [$right_box xMin] - [$left_box xMax] > 30 * $dbu} {
+      continue
+    }
+    set bottom [expr {max([$left_box yMin], [$right_box yMin])}]
+    set top [expr {min([$left_box yMax], [$right_box yMax])}]
+    if {$top - $bottom > 10 * $dbu} {
+      lappend channels [list [$left_box xMax] $bottom [$right_box xMin] $top]
+    }
+  }
+}
+
+proc channel_at {x y} {
+  global channels
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $channel
+    }
+  }
+  return {}
+}
+proc in_channel {box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  expr {[llength [channel_at $x $y]] > 0}
+}
+puts "macro channels: [llength $channels]"
+
+# NETLIST BEFORE REPAIR
+# Cells by master and location, nets by their pins, to find what the repair changed.
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+proc cell_masters {} {
+  global block
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+global_route -start_incremental
+
+# CLOCK LEAF SPLIT
+# Clock pass only. A leaf net whose clock pins see more than 55 ps of slew at SS (about the slew
+# at TT, since these slews come from the wire: r20 gave 104.6 ps at SS and 103.8 ps at TT at
+# the worst pin, against the target of 60 ps at TT) is split in two by the location of its
+# pins: the group nearer the driver stays, and a copy of the driver, fed from the same net and
+# placed at the other group's centre (outside the macro channels), takes the other group. The
+# copy of a clock gate takes the gate's enable and test enable as well. In r20 nine leaf nets
+# of 25 to 70 pins and 0.8 to 2.5 mm of wire, routed on the signal layers, put 155 pins over
+# the target. These nets, the new ones and their feeds are the only clock nets that the ECO
+# changes, with the clock gates moved below; the passes after this one see the split tree on
+# global-route estimates and repair around it. The pass makes no timing repair: a timing update
+# after these edits of the netlist stops the estimator with EST-0104.
+set split_limit 55
+set split_nets {}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {a b} {
+  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]
+}
+proc split_leaf {net} {
+  global block split_nets
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  # Two groups by location (2-means), seeded with the pin farthest from the driver and the pin
+  # farthest from that one.
+  set origin [inst_centre $driver_inst]
+  set points {}
+  foreach sink $sinks {
+    lappend points [concat [inst_centre [$sink getInst]] [list $sink]]
+  }
+  set seed_a [lindex $points 0]
+  set seed_b [lindex $points 0]
+  foreach point $points {
+    if {[distance $point $origin] > [distance $seed_a $origin]} {
+      set seed_a $point
+    }
+  }
+  foreach point $points {
+    if {[distance $point $seed_a] > [distance $seed_b $seed_a]} {
+      set seed_b $point
+    }
+  }
+  set centre_a [lrange $seed_a 0 1]
+  set centre_b [lrange $seed_b 0 1]
+  for {set iteration 0} {$iteration < 20} {incr iteration} {
+    set group_a {}
+    set group_b {}
+    foreach point $points {
+      if {[distance $point $centre_a] <= [distance $point $centre_b]} {
+        lappend group_a $point
+      } else {
+        lappend group_b $point
+      }
+    }
+    if {![llength $group_a] || ![llength $group_b]} {
+      error "clock leaf split of [$net getName]: one group is empty"
+    }
+    set centre_a [centroid $group_a]
+    set centre_b [centroid $group_b]
+  }
+  # The group nearer the driver keeps it.
+  if {[distance $centre_a $origin] < [distance $centre_b $origin]} {
+    set moved $group_b
+    set centre $centre_b
+  } else {
+    set moved $group_a
+    set centre $centre_a
+  }
+  lassign $centre x y
+  set channel [channel_at $x $y]
+  if {[llength $channel]} {
+    lassign $channel x0 y0 x1 y1
+    set x [expr {$x - $x0 < $x1 - $x ? $x0 - [$master getWidth] : $x1 + [$master getWidth]}]
+  }
+  set name [$net getName]
+  set copy [odb::dbInst_create $block $master "${name}_split"]
+  if {$copy eq "NULL"} {
+    error "clock leaf split of $name: cannot create ${name}_split"
+  }
+  set feeds {}
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      lappend feeds [[$iterm getNet] getName]
+    }
+  }
+  set new_net [odb::dbNet_create $block "${name}_split"]
+  $new_net setSigType CLOCK
+  [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+  foreach point $moved {
+    set sink [lindex $point 2]
+    $sink disconnect
+    $sink connect $new_net
+  }
+  $copy setOrient R0
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  lappend split_nets $name ${name}_split {*}$feeds
+  puts [format "clock leaf split: %s (%s, %d pins) moves %d pins to %s_split at (%.2f, %.2f)" \
+    $name [$master getName] [llength $sinks] [llength $moved] $name \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+if {$pass eq "clock"} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $split_limit} {
+      dict set over [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
+  }
+  set split_count 0
+  foreach name [lsort [dict keys $over]] {
+    set net [$block findNet $name]
+    set driver_master ""
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_master [[[$iterm getInst] getMaster] getName]
+      } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || ![regexp {^(BUFx16f|ICGx8DC)_} $driver_master]} {
+      puts "clock leaf split: $name (driven by $driver_master) is not a leaf net of the tree, left alone"
+      continue
+    }
+    split_leaf $net
+    incr split_count
+  }
+  puts "clock leaf split: $split_count of [dict size $over] nets over $split_limit ps at SS"
+}
+
+# CLOCK GATES BESIDE A ROUTED V1
+# Clock pass only. The sign-off deck's V1.S.2 wants 23 nm between the corners of two V1 cuts,
+# a rule that the router's technology lacks. In r20 the router reached the CLK pin of two clock
+# gates (ICGx8DC, whose pins carry V1 cuts of their own) through a V1 20.6 and 18.4 nm from the
+# gate's cut: clk_icg_31_11, the drc check's marker at (351.38, 226.09), and
+# u_half_buffer.g_macro[4].u_gate_x.u_icg, outside the windows that the check drew. A cell whose
+# own V1 cuts lie that close to a routed V1 of its nets moves one site along its row, to a free
+# side, so that the router reaches the pin from another access point; its nets are routed again.
+set v1_limit 23
+proc cell_v1_cuts {inst} {
+  set transform [$inst getTransform]
+  set cuts {}
+  set shapes {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  lappend shapes {*}[[$inst getMaster] getObstructions]
+  lassign [$transform getOffset] ox oy
+  set orient [$transform getOrient]
+  foreach shape $shapes {
+    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "V1"} {
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      switch $orient {
+        R0 { lappend cuts [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]] }
+        MX { lappend cuts [list [expr {$ox + $x0}] [expr {$oy - $y1}] [expr {$ox + $x1}] [expr {$oy - $y0}]] }
+        MY { lappend cuts [list [expr {$ox - $x1}] [expr {$oy + $y0}] [expr {$ox - $x0}] [expr {$oy + $y1}]] }
+        R180 { lappend cuts [list [expr {$ox - $x1}] [expr {$oy - $y1}] [expr {$ox - $x0}] [expr {$oy - $y0}]] }
+        default { error "[$inst getName] has orientation $orient" }
+      }
+    }
+  }
+  return $cuts
+}
+# One wire decoder serves every net: deleting one by hand frees it twice.
+set wire_decoder [odb::dbWireDecoder]
+proc routed_v1_cuts {inst} {
+  set box [$inst getBBox]
+  set cuts {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set decoder $::wire_decoder
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op != $odb::dbWireDecoder_TECH_VIA} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      if {$x < [$box xMin] - 50 || $x > [$box xMax] + 50 || $y < [$box yMin] - 50 || $y > [$box yMax] + 50} {
+        continue
+      }
+      foreach via_box [[$decoder getTechVia] getBoxes] {
+        if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getName] eq "V1"} {
+          lappend cuts [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}] [$net getName]]
+        }
+      }
+    }
+  }
+  return $cuts
+}
+# The corner-to-corner distance of two cuts that face each other in neither direction, else -1
+proc corner_distance {a b} {
+  set dx [expr {max([lindex $b 0] - [lindex $a 2], [lindex $a 0] - [lindex $b 2])}]
+  set dy [expr {max([lindex $b 1] - [lindex $a 3], [lindex $a 1] - [lindex $b 3])}]
+  expr {$dx > 0 && $dy > 0 ? hypot($dx, $dy) : -1}
+}
+set gate_moves 0
+if {$pass eq "clock"} {
+  set v1_masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $v1_masters [$master getName]]} {
+      continue
+    }
+    set has_v1 0
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "V1"} {
+            set has_v1 1
+          }
+        }
+      }
+    }
+    dict set v1_masters [$master getName] $has_v1
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set checked 0
+  set close_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $v1_masters [[$inst getMaster] getName]] || ![dict get $v1_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr checked
+    set own [cell_v1_cuts $inst]
+    foreach cut [routed_v1_cuts $inst] {
+      foreach mine $own {
+        set distance [corner_distance $cut $mine]
+        if {$distance >= 0 && $distance < $v1_limit} {
+          puts [format "V1 corner spacing: %s (%s) %.1f nm from a V1 of %s at (%.3f, %.3f)" \
+            [$inst getName] [[$inst getMaster] getName] $distance [lindex $cut 4] \
+            [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}]]
+          dict set close_cells [$inst getName] 1
+        }
+      }
+    }
+  }
+  puts "V1 corner spacing: [dict size $close_cells] of $checked cells with V1 cuts of their own"
+  foreach name [dict keys $close_cells] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set moved_to ""
+    foreach step [list $site_width -$site_width [expr {2 * $site_width}] [expr {-2 * $site_width}]] {
+      set x0 [expr {[$box xMin] + $step}]
+      set x1 [expr {[$box xMax] + $step}]
+      set free 1
+      foreach other [$block getInsts] {
+        if {$other eq $inst} {
+          continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+          set free 0
+          break
+        }
+      }
+      if {$free && [lindex [[$block getCoreArea] xMin] 0] <= $x0} {
+        set moved_to [expr {$x + $step}]
+        break
+      }
+    }
+    if {$moved_to eq ""} {
+      puts "V1 corner spacing: $name has no free site beside it within two sites, left in place"
+      continue
+    }
+    $inst setLocation $moved_to $y
+    incr gate_moves
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend split_nets [[$iterm getNet] getName]
+      }
+    }
+    puts [format "V1 corner spacing: %s moves %.3f um along its row" $name [expr {($moved_to - $x) / 1000.0}]]
+  }
+}
+
 # FROZEN NETS AND CELLS
-# The clock tree is left exactly as routed: its nets and buffers are dont_touch, and neither
-# clock gates nor flip-flops and latches may be resized, so that no clock pin changes; all of
-# them stay locked through legalization. The gates are not dont_touch, because repair then
-# stops with RSZ-3006 on an enable net that needs a buffer. The macro read-data nets take no
-# cell (DR-12).
+# The clock tree is left exactly as routed, but for the leaf split above: its nets and
+# buffers are dont_touch, and neither clock gates nor flip-flops and latches may be resized,
+# so that no clock pin changes; all of them stay locked through legalization. The gates are not
+# dont_touch, because repair then stops with RSZ-3006 on an enable net that needs a buffer.
+# The macro read-data nets take no cell (DR-12).
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -92,74 +495,100 @@ foreach inst [$block getInsts] {
 }
 puts "frozen: [llength $clock_nets] clock nets, [llength $clock_cells] clock cells, [llength $capture_flops] capture flip-flops"
 
-# MACRO CHANNELS
-# A channel lies between a mirrored macro and the macro its pins face, over their common
-# height, as in the floorplan reports.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
+# LEGALIZATION
+# Only cells that are new or resized since the masters in $reference move: the others are
+# locked, and placed again after. In the hold passes, hard blockages over the channels keep
+# the new cells out of them.
+proc legalize {reference} {
+  global block pass channels
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name] && [dict get $reference $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  set blockages {}
+  if {$pass ne "SS"} {
+    # The hold passes, and the clock pass, whose new clock buffers stay out of the channels
+    foreach channel $channels {
+      lappend blockages [odb::dbBlockage_create $block {*}$channel]
+    }
+  }
+  detailed_placement -max_displacement {80 80}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  check_placement -verbose
 }
-set channels {}
-foreach left $macros {
-  if {[$left getOrient] ne "MY"} {
-    continue
+
+# WIRES OF CHANGED NETS
+# A net is routed again when its pins changed or one of its cells was resized or moved, all
+# since the pass began. The hold passes call this after each round.
+proc changed_since_start {} {
+  global block cells_before nets_before
+  set changed_cells {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed_cells $inst
+    }
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+      dict set moved $name 1
+    }
   }
-  set left_box [$left getBBox]
-  foreach right $macros {
-    set right_box [$right getBBox]
-    if {[$right getOrient] ne "R0" || [$right_box xMin] <= [$left_box xMax]
-        || [$right_box xMin] - [$left_box xMax] > 30 * $dbu} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
       continue
     }
-    set bottom [expr {max([$left_box yMin], [$right_box yMin])}]
-    set top [expr {min([$left_box yMax], [$right_box yMax])}]
-    if {$top - $bottom > 10 * $dbu} {
-      lappend channels [list [$left_box xMax] $bottom [$right_box xMin] $top]
+    set name [$net getName]
+    set pins [net_pins $net]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+      if {[dict exists $moved [lindex $pin 0]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      lappend touched $net
+    }
+  }
+  list $changed_cells $moved $touched
+}
+proc destroy_changed_wires {} {
+  global split_nets
+  lassign [changed_since_start] changed_cells moved touched
+  foreach net $touched {
+    if {[$net getSigType] eq "CLOCK" && [$net getName] ni $split_nets} {
+      error "clock net [$net getName] was changed"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
-
-proc in_channel {box} {
-  global channels
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-puts "macro channels: [llength $channels]"
-
-# NETLIST BEFORE REPAIR
-# Cells by master and location, nets by their pins, to find what the repair changed.
-proc cell_state {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
+set congestion $reports/eco_${pass}_congestion.rpt
+proc end_incremental_route {} {
+  global congestion
+  file delete -force $congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 }
 
 # REPAIR
-global_route -start_incremental
 set critical_file [file join $work eco_setup_critical.txt]
-report_worst_slack -max
-report_worst_slack -min
-if {$corner eq "SS"} {
+if {$pass eq "clock"} {
+  # No timing repair here (see the clock leaf split); the new clock buffers are legalized.
+  legalize [dict map {name state} $cells_before {lindex $state 0}]
+} elseif {$pass eq "SS"} {
+  report_worst_slack -max
+  report_worst_slack -min
   # The clock-gate copies of the tree put up to 300 more test enables on the test_mode
   # buffers, and the flow holds test_mode constant, which repair_design leaves alone. It is
   # freed for this repair only, as at placement (r16: 114 enables at 0.75 ns).
@@ -167,7 +596,10 @@ if {$corner eq "SS"} {
   repair_design
   set_case_analysis 0 [get_ports test_mode]
   puts "slew violations after repair: [sta::max_slew_violation_count]"
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  # A margin of 15 ps: in r20 this pass left +5.2 ps on global-route estimates, and the routed
+  # view gave -6.3 ps at u_half_buffer.window[179], behind a chain of repeaters on long nets.
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+  legalize [dict map {name state} $cells_before {lindex $state 0}]
 
   # Endpoints within 30 ps of a setup miss at SS, about one hold buffer's delay there, are
   # left out of hold repair at FF, which sees no slow setup.
@@ -178,6 +610,8 @@ if {$corner eq "SS"} {
   }
   close $out
 } else {
+  report_worst_slack -max
+  report_worst_slack -min
   # Hold is not repaired at the capture flip-flops' data and scan-enable pins: their read data
   # take no cell (DR-12), and their misses come from the late capture branches of the clock
   # tree. Their scan inputs are repaired like any scan connection: in r16 the 67 hold misses
@@ -216,86 +650,43 @@ if {$corner eq "SS"} {
   close $in
   puts "hold repair leaves out [llength $capture_flops] capture flip-flops, $channel_ends channel pins, $critical setup-critical endpoints"
   set_false_path -hold -to $excluded
+  # Rounds of repair, legalization and incremental global route, until hold is met on the
+  # global-route estimates of the legalized cells, or after three rounds. The estimates follow
+  # the moved cells only once the incremental global route has ended. In r20 the one round
+  # ended at +5.0 ps, and legalization moved its hold buffers up to 47 um, which left -5.3 ps
+  # at FF (10 endpoints) on the routed view.
   # The buffer cap is 1% of the cells: at 0.2% (292 buffers) r18's pass stopped with RSZ-0060
   # and left endpoints unrepaired.
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
-    puts "hold repair stopped: $message"
+  for {set round 1} {$round <= 3} {incr round} {
+    set reference [cell_masters]
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
+      puts "hold repair stopped: $message"
+    }
+    legalize $reference
+    destroy_changed_wires
+    end_incremental_route
+    set worst [sta::worst_slack -min]
+    puts [format "hold round %d: worst hold slack on the legalized cells %.2f ps" $round $worst]
+    if {$worst >= 0 || $round == 3} {
+      break
+    }
+    global_route -start_incremental
   }
   unset_path_exceptions -hold -to $excluded
 }
 
-# LEGALIZATION
-# Only new and resized cells move: the others are locked, and placed again after. In the
-# hold pass, hard blockages over the channels keep the new cells out of them.
-set changed_cells {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+# WIRES OF THE CHANGED NETS, INCREMENTAL GLOBAL ROUTE
+if {$pass in {clock SS}} {
+  destroy_changed_wires
+  end_incremental_route
 }
-set blockages {}
-if {$corner eq "FF"} {
-  foreach channel $channels {
-    lappend blockages [odb::dbBlockage_create $block {*}$channel]
-  }
-}
-detailed_placement -max_displacement {80 80}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# A net is routed again when its pins changed or one of its cells was resized or moved.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    dict set moved $name 1
-  }
-}
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set pins [net_pins $net]
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-  foreach pin $pins {
-    if {[dict exists $moved [lindex $pin 0]]} {
-      set changed 1
-    }
-  }
-  if {$changed} {
-    lappend touched $net
-  }
-}
+lassign [changed_since_start] changed_cells moved touched
 set removed 0
 dict for {name state} $cells_before {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
   }
 }
-foreach net $touched {
-  if {[$net getSigType] eq "CLOCK"} {
-    error "clock net [$net getName] was changed"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set congestion $reports/eco_${corner}_congestion.rpt
-file delete -force $congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
 # REPORT
 set channel_cells 0
@@ -304,15 +695,26 @@ foreach inst $changed_cells {
     incr channel_cells
   }
 }
-set hold_cells [expr {$corner eq "FF" ? [rsz::hold_buffer_count] : 0}]
-set out [open $reports/eco_$corner.txt w]
-puts $out "eco $corner: [llength $touched] nets routed again, [llength $changed_cells] new or resized cells, $removed removed, [dict size $moved] moved or changed, $hold_cells hold buffers"
-puts $out "eco $corner: $channel_cells new or resized cells in macro channels"
+# The hold buffers are the new cells that repair_timing -hold names hold<number>.
+set hold_cells 0
+foreach inst $changed_cells {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_cells
+  }
+}
+set out [open $reports/eco_$pass.txt w]
+puts $out "eco $pass: [llength $touched] nets routed again, [llength $changed_cells] new or resized cells, $removed removed, [dict size $moved] moved or changed, $hold_cells hold buffers"
+puts $out "eco $pass: $channel_cells new or resized cells in macro channels"
+if {$pass eq "clock"} {
+  puts $out "eco $pass: [llength [lsort -unique $split_nets]] clock nets split, fed anew or moved, $gate_moves cells moved for V1 corner spacing"
+}
 close $out
-puts [exec cat $reports/eco_$corner.txt]
-report_worst_slack -max
-report_worst_slack -min
-if {$corner eq "FF" && $channel_cells} {
+puts [exec cat $reports/eco_$pass.txt]
+if {$pass ne "clock"} {
+  report_worst_slack -max
+  report_worst_slack -min
+}
+if {$pass ni {SS clock} && $channel_cells} {
   error "$channel_cells new cells of the hold pass lie in macro channels"
 }
 

@@ -30,10 +30,10 @@ foreach net [$block getNets] {
   incr unrouted
 }
 puts "nets to route: $unrouted"
-foreach corner {SS FF} {
-  set congestion $reports/eco_${corner}_congestion.rpt
+foreach pass {clock SS FF shift} {
+  set congestion $reports/eco_${pass}_congestion.rpt
   if {[file exists $congestion] && [file size $congestion] > 0} {
-    error "the $corner pass left global-route overflow, see $congestion"
+    error "the $pass pass left global-route overflow, see $congestion"
   }
 }
 

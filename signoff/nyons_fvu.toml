@@ -137,6 +137,14 @@ command = "make -o place check-floorplan"
 says = "breaks after"
 needs = ["build/nyons_fvu/place.odb"]
 
+# check-v1 is judged on a stand-in DEF of one clock gate and one routed V1, which passes; the
+# patch moves the V1 to where the router left it beside clk_icg_31_11 in r20.
+[[fault]]
+name = "v1_corner_spacing"
+patch = "tests/faults/v1_corner.patch"
+command = "make check-v1 V1_INPUT=tests/faults/v1_stand_in.def"
+says = "check-v1: FAIL, 1 V1 pairs closer than 23 nm"
+
 # check-clocks misses its limits on the routed block (see signoff/pending), so its fault is
 # planted in a stand-in clock tree that meets them in every mode at both corners.
 [[fault]]
