@@ -120,8 +120,13 @@ puts "macro channels: [llength $channels]"
 
 # NETLIST BEFORE REPAIR
 # Cells by master and location, nets by their pins, to find what the repair changed.
+# A cell's state names its master without the Vt flavour: the kit's L, R and SL cells share
+# every pin and footprint, so a Vt swap keeps the routed wires, and the cell stays in place.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}
+}
 proc cell_state {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+  list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]
 }
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -130,7 +135,7 @@ proc cell_masters {} {
   global block
   set masters {}
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [footprint [[$inst getMaster] getName]]
   }
   return $masters
 }
@@ -144,6 +149,52 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_pins $net]
   }
 }
+
+# SETUP BY VT SWAPS
+# Clock pass only, before the clock leaf split, on the routed parasitics: setup is repaired
+# first by Vt swaps alone. A swap by odb keeps the SPEF of the cell's nets, where
+# repair_timing's own swaps put global-route estimates on them: in r20 and in the first run of
+# the clock pass, repair_timing ended at +5.2 and +15.0 ps on such estimates, and the routed
+# view gave -6.3 and -12.4 ps at u_half_buffer.window[179] (a swapped repeater before a 31 fF
+# net). Every combinational L or R cell on a path within 15 ps of a miss becomes SL, for up to
+# ten rounds; sequential, clock and macro cells keep their masters. The swaps are made here
+# because the resizer stops with EST-0104 after netlist edits by odb, and this pass runs no
+# resizer command.
+set vt_swaps 0
+if {$pass eq "clock"} {
+  for {set round 1} {$round <= 10} {incr round} {
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -slack_max 15 -group_path_count 500 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [regexp {^(clk_|clkbuf_)} [$inst getName]]
+            || [regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP)} $master_name]
+            || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+          continue
+        }
+        set faster [[ord::get_db] findMaster ${stem}SL]
+        if {$faster eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+    incr vt_swaps $swapped
+    puts [format "setup Vt round %d: %d cells to SL, worst setup slack %.2f ps" $round $swapped [sta::worst_slack -max]]
+    if {!$swapped} {
+      break
+    }
+  }
+}
+
+# The incremental global route starts after the Vt swaps, which change no connection and keep
+# their wires.
 global_route -start_incremental
 
 # CLOCK LEAF SPLIT
@@ -241,9 +292,12 @@ proc split_leaf {net} {
     set x [expr {$x - $x0 < $x1 - $x ? $x0 - [$master getWidth] : $x1 + [$master getWidth]}]
   }
   set name [$net getName]
-  set copy [odb::dbInst_create $block $master "${name}_split"]
+  # The copy is named apart from its net: a SPEF node net:index of a net that shares an
+  # instance's name is read as that instance's pin and dropped (STA-1652).
+  set copy_name [expr {[string match ICG* [$master getName]] ? "${name}_split_gate" : "${name}_split_buffer"}]
+  set copy [odb::dbInst_create $block $master $copy_name]
   if {$copy eq "NULL"} {
-    error "clock leaf split of $name: cannot create ${name}_split"
+    error "clock leaf split of $name: cannot create $copy_name"
   }
   set feeds {}
   foreach iterm [$driver_inst getITerms] {
@@ -264,8 +318,8 @@ proc split_leaf {net} {
   $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $copy setPlacementStatus PLACED
   lappend split_nets $name ${name}_split {*}$feeds
-  puts [format "clock leaf split: %s (%s, %d pins) moves %d pins to %s_split at (%.2f, %.2f)" \
-    $name [$master getName] [llength $sinks] [llength $moved] $name \
+  puts [format "clock leaf split: %s (%s, %d pins) moves %d pins to %s (net %s_split) at (%.2f, %.2f)" \
+    $name [$master getName] [llength $sinks] [llength $moved] $copy_name $name \
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 if {$pass eq "clock"} {
@@ -504,7 +558,7 @@ proc legalize {reference} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $reference $name] && [dict get $reference $name] eq [[$inst getMaster] getName]
+    if {[dict exists $reference $name] && [dict get $reference $name] eq [footprint [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -536,7 +590,7 @@ proc changed_since_start {} {
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [footprint [[$inst getMaster] getName]]} {
       lappend changed_cells $inst
     }
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
@@ -616,8 +670,10 @@ if {$pass eq "clock"} {
   # take no cell (DR-12), and their misses come from the late capture branches of the clock
   # tree. Their scan inputs are repaired like any scan connection: in r16 the 67 hold misses
   # at FF were all such scan inputs, between neighbours on tile drivers up to 120 ps apart.
-  # Nor is hold repaired at endpoints in the macro channels, where no hold cell may go, nor at
-  # endpoints close to a setup miss at SS. The exceptions are for this repair only.
+  # Nor is hold repaired at endpoints close to a setup miss at SS. The exceptions are for this
+  # repair only. Endpoints in the macro channels are repaired: the hard blockages over the
+  # channels move their hold cells out of them in legalization (in r20 and in the first run of
+  # the clock pass they were left out, which left up to -3.4 ps at FF there).
   set excluded {}
   foreach inst $capture_flops {
     foreach iterm [$inst getITerms] {
@@ -629,7 +685,6 @@ if {$pass eq "clock"} {
   set channel_ends 0
   foreach pin [all_registers -data_pins] {
     if {[in_channel [[sta::sta_to_db_pin $pin] getBBox]]} {
-      lappend excluded $pin
       incr channel_ends
     }
   }
@@ -648,7 +703,7 @@ if {$pass eq "clock"} {
     incr critical
   }
   close $in
-  puts "hold repair leaves out [llength $capture_flops] capture flip-flops, $channel_ends channel pins, $critical setup-critical endpoints"
+  puts "hold repair leaves out [llength $capture_flops] capture flip-flops and $critical setup-critical endpoints; $channel_ends register data pins lie in channels"
   set_false_path -hold -to $excluded
   # Rounds of repair, legalization and incremental global route, until hold is met on the
   # global-route estimates of the legalized cells, or after three rounds. The estimates follow
@@ -707,6 +762,9 @@ puts $out "eco $pass: [llength $touched] nets routed again, [llength $changed_ce
 puts $out "eco $pass: $channel_cells new or resized cells in macro channels"
 if {$pass eq "clock"} {
   puts $out "eco $pass: [llength [lsort -unique $split_nets]] clock nets split, fed anew or moved, $gate_moves cells moved for V1 corner spacing"
+}
+if {$pass eq "clock"} {
+  puts $out "eco $pass: $vt_swaps Vt swaps to SL on routed parasitics, their wires kept"
 }
 close $out
 puts [exec cat $reports/eco_$pass.txt]

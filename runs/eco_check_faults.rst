@@ -29,7 +29,37 @@ ended with exit code 1 and the message below.
    * - eco_route.tcl, nets to reroute
      - ``ECO_REROUTE_NETS=no_such_net``
      - ``ECO_REROUTE_NETS names no_such_net, which the database does not hold``
+   * - eco.tcl, pass (added with the clock and shift passes, 3707079)
+     - ``ECO_MODE=bogus``
+     - ``ECO_MODE bogus is not one of flow, shift, clock``
+   * - eco.tcl, shift pass corner
+     - ``ECO_MODE=shift ECO_CORNER=SS``
+     - ``the shift pass repairs hold and runs at FF only``
+   * - eco.tcl, clock pass corner
+     - ``ECO_MODE=clock ECO_CORNER=FF``
+     - ``the clock pass judges clock slew and runs at SS only``
 
-Not yet seen to fail: eco.tcl's checks that no clock net was changed and that no new cell of
-the hold pass lies in a macro channel. Each needs
-a repair pass on a planted database (about four minutes at full size), and none was run.
+Not yet seen to fail: eco.tcl's checks that no clock net outside the clock pass's list was
+changed, that no new cell of a hold pass lies in a macro channel, and the clock leaf split's
+stops (an empty group, a copy that cannot be created, a cell orientation other than R0, MX,
+MY or R180). Each needs a pass on a planted database (about four minutes at full size), and
+none was run.
+
+The project's check of V1 corner spacing (flow/check_v1.py, make check-v1) was run on
+planted inputs as well; each run ended with exit code 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted input
+     - message
+   * - r20's final DEF
+     - ``check-v1: FAIL, 2 V1 pairs closer than 23 nm corner to corner; ...``
+   * - the stand-in DEF with the patch of its fault entry (tests/faults/v1_corner.patch)
+     - ``check-v1: FAIL, 1 V1 pairs closer than 23 nm corner to corner; ...``
+   * - the stand-in DEF with a via named ``VIA23X``
+     - ``check-v1: FAIL, net clock uses via VIA23X, whose cuts this check does not know``
+   * - the stand-in DEF at 2,000 units per micron
+     - ``check-v1: FAIL, the DEF's units are 2000, not 1000 per micron``
+   * - no cell LEF (``/dev/null``)
+     - ``check-v1: FAIL, no cell masters in the LEFs``
