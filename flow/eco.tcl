@@ -670,10 +670,10 @@ if {$pass eq "clock"} {
   # take no cell (DR-12), and their misses come from the late capture branches of the clock
   # tree. Their scan inputs are repaired like any scan connection: in r16 the 67 hold misses
   # at FF were all such scan inputs, between neighbours on tile drivers up to 120 ps apart.
-  # Nor is hold repaired at endpoints close to a setup miss at SS. The exceptions are for this
-  # repair only. Endpoints in the macro channels are repaired: the hard blockages over the
-  # channels move their hold cells out of them in legalization (in r20 and in the first run of
-  # the clock pass they were left out, which left up to -3.4 ps at FF there).
+  # Nor is hold repaired at endpoints in the macro channels, where no hold cell may go, nor at
+  # endpoints close to a setup miss at SS. The exceptions are for this repair only. (Repaired
+  # with the channels blocked, the hold cells of channel endpoints found no legal site within
+  # 80 um, DPL-0036 in r22's first attempt: outside a channel lie the macros it runs between.)
   set excluded {}
   foreach inst $capture_flops {
     foreach iterm [$inst getITerms] {
@@ -685,6 +685,7 @@ if {$pass eq "clock"} {
   set channel_ends 0
   foreach pin [all_registers -data_pins] {
     if {[in_channel [[sta::sta_to_db_pin $pin] getBBox]]} {
+      lappend excluded $pin
       incr channel_ends
     }
   }
@@ -703,7 +704,7 @@ if {$pass eq "clock"} {
     incr critical
   }
   close $in
-  puts "hold repair leaves out [llength $capture_flops] capture flip-flops and $critical setup-critical endpoints; $channel_ends register data pins lie in channels"
+  puts "hold repair leaves out [llength $capture_flops] capture flip-flops, $channel_ends channel pins, $critical setup-critical endpoints"
   set_false_path -hold -to $excluded
   # Rounds of repair, legalization and incremental global route, until hold is met on the
   # global-route estimates of the legalized cells, or after three rounds. The estimates follow
