@@ -165,18 +165,22 @@ make ci
 beside the flow from synthesis through global placement with its checks (no unconstrained
 endpoint, no constraint that matches nothing, legal macros, connected supplies), then
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
-checks (`make check-capture check-vt check-four-state`) and `signoff run --early` on the
-placed database.
+checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF and
+`signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it; a clean clone of e7cc712 with an empty HOME ran
 it green in 21 minutes. The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree, global and detailed routing, the post-route ECO stage
-(`flow/eco.mk`: slew and setup at SS, hold at FF outside the macro channels, incremental and
-detailed routes of the changed nets) and extraction to the GDS. `make signoff` rebuilds
+(`flow/eco.mk`: a clock pass that swaps cells on near-critical paths to SLVT on the routed
+parasitics, splits the clock leaves over the slew target and moves clock gates off a V1
+spacing conflict; slew and setup at SS; hold at FF outside the macro channels, in rounds; hold
+in shift mode; incremental and detailed routes of the changed nets) and extraction to the GDS. `make signoff` rebuilds
 everything and runs every check of `signoff` and the project's own checks on the final views
 (`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r20; a stage repeats exactly at a fixed thread
 count, and r20 rebuilt r16's detailed route byte for byte from a clean checkout;
 `SIGNOFF_ARGS=--record` makes it the record run, and `SIGNOFF_JOBS` sets its cores).
-`make checks` runs the project's own checks, `make picture` draws a layout, and `make
+`make checks` runs the project's own checks, `make check-v1 V1_INPUT=<def>` judges the corner
+spacing of every V1 cut of a routed DEF over the whole die (sign-off's deck draws a sample of
+windows), `make picture` draws a layout, and `make
 timing-view VIEW_INPUT=<odb> VIEW_SPEF=<spef> VIEW_OUT=<folder>` times a routed database in
 each mode and corner in a session of its own, as sign-off does (on r12 it gave sign-off's
 figures to 0.1 ps, runs/r12_timing_view.rst).
@@ -187,11 +191,13 @@ minutes at `-j2`); `make pins-doc HANDOFF_RUN=<run>` renews `doc/pins.rst` from 
 
 Each of the project's own checks has a `[[fault]]` entry in `signoff/nyons_fvu.toml`, which
 plants a bad input in a copy of the project and its build and names the message the check must
-fail with. `signoff run signoff/nyons_fvu.toml --only faults -j 3` runs the seven entries on
-the build's synthesized netlist and placed database in about 8 minutes (479 s in r20's record run), most
-of it in the two scan shift simulations, and they are left out of `make ci`. Because
-check-clocks misses its limits on the routed block, its fault is planted in a small stand-in
-clock tree (`tests/faults/clock_tree.v`) that meets them.
+fail with. `signoff run signoff/nyons_fvu.toml --only faults -j 3` runs the eight entries on
+the build's synthesized netlist and placed database in about 8 minutes (479 s for seven in
+r20's record run), most of it in the two scan shift simulations, and they are left out of
+`make ci`. Because check-clocks misses its limits on the routed block, its fault is planted in
+a small stand-in clock tree (`tests/faults/clock_tree.v`) that meets them; check-v1's is
+planted in a stand-in DEF of one clock gate and one routed V1 (`tests/faults/v1_stand_in.def`),
+which `make ci` also judges clean.
 
 ## Release
 
