@@ -25,7 +25,7 @@ test or run exists and passes.
      - high
      - ``axi_phase`` from the SoC, registered, enables the divider's clock gate, so
        ``axi_clk`` keeps the SoC's phase and runs during reset.
-     - bench: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r20 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings, with no miss on ``axi_clk`` (the three setup misses are on half-window registers of clk); single-corner view of r12 equal to sign-off
+     - bench: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r22 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings, with no setup miss in either mode (r20: three setup misses, on half-window registers of clk); single-corner view of r12 equal to sign-off
    * - DR-2
      - ``rst_n`` falling mid-cycle with valid and ready high let the DMA retire a beat that the
        reset then dropped, and AXI outputs fell at any point of the cycle.

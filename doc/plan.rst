@@ -372,6 +372,11 @@ The tree is built from the leaves up:
   percentile of the branches' mean arrival.
 * Each macro clock pin has a BUFx6f beside it, fed from the tree buffer above the leaves that
   clocks it nearest to 15 ps (FF) ahead of its launching registers.
+* After detailed routing, the ECO's clock pass splits every leaf whose pins see more than
+  55 ps at SS on the routed parasitics (the wire sets these slews, so SS and TT read within a
+  few ps): a copy of its driver, fed from the same net, takes the group of pins farther from
+  the driver. On r20's route that was 16 leaves of 25 to 70 pins with up to 2.5 mm of wire on
+  the signal layers, and afterwards no register clock pin was over 60 ps at TT (run r22).
 
 The budget at SS for the path to the latest sink follows. Figures are the kit's SS tables at
 20 ps input slew (BUFx16f: 25.3 ps at 23 fF, 32.4 ps at 46 fF; ICGx8DC: 26.3 ps at 23 fF,

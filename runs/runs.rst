@@ -232,6 +232,28 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - router 0 markers; signoff drc: 1 (V1.S.2)
      - 21,068
      - release_1.0.rst, r20_excerpts.txt, r20_routed.png
+   * - r21
+     - 5bad727
+     - ECO and final again on r20's route with the first clock pass (leaf split, clock-gate moves), setup margin 15 ps, hold rounds and the shift pass (3707079); extraction of the split nets void (STA-1652), no sign-off
+     - not a result
+     - not a result
+     - not a result
+     - not a result
+     - as r20
+     - router 0 markers; check-v1 passes
+     - as r20
+     - r21_eco_clock_pass.rst
+   * - r22
+     - 5bad727
+     - ECO and final again on r20's route with the Vt swaps on routed parasitics in the clock pass (66fefa4); record run of signoff
+     - +16.6 (SS, timing view)
+     - 0
+     - +16.6
+     - -9.3 (FF, timing view); +12.3 SS
+     - as r20
+     - router 0 markers; check-v1 passes
+     - r20 +0.1%
+     - r22_eco_clock_vt.rst, r22_routed.png, r22_excerpts.txt
    * - r17a to r17e
      - 5bad727
      - tree stage on r16's placement, trials of the wire-balanced tree (trunk and H-tree)

@@ -17,57 +17,66 @@ receives the block.
 
 ## Status
 
-The block is not signed off. Release 1.0 is made from commit 0cb10d7 as run r20: a clean
-checkout built from an empty build folder by `make final`, `make signoff` (the record run),
-`make handoff` and the release run of `signoff` (runs/release_1.0.rst). The record run ends
-SIGNOFF FAIL with 25 checks passing and the release run SIGNOFF FAIL with 26; their misses
-stand in `signoff/pending` with their figures and causes. The RTL is complete at full size and
-frozen (see RTL freeze).
+The block is not signed off. The latest run is r22 (runs/r22_eco_clock_vt.rst): r20's
+detailed route taken again through the ECO stage of commit 66fefa4, and the record run of
+`signoff` on it from a checkout of 418429b. It ends SIGNOFF OPEN (25 checks pass, and every failing item is on the pending list), and its misses stand
+in `signoff/pending` with their figures and causes. Release 1.0 is commit 0cb10d7, built as
+run r20 from a clean checkout (runs/release_1.0.rst); it stays the released version, and its
+hand-off views and notes are r20's. The RTL is complete at full size and frozen (see RTL
+freeze).
 
-r20 has the budget clock tree of r16, whose detailed route it reproduces byte for byte, and an
-ECO stage changed twice since r16: the slew pass frees test_mode for its repair (47ba6a1), and
-the hold pass repairs the read-data capture registers' scan inputs outside the macro channels
-(0cb10d7, trial r19). Against r16's record run, setup at SS went from -12.1 to -6.3 ps, hold
-from -0.2, -31.4 and -49.3 ps at SS, TT and FF to +11.4, +8.1 and -5.3 ps, and the slew misses
-from 114 pins to none. The clock still misses its insertion and skew limits: the global
-router takes the far spine stage and three far ribs partly onto M4 and M5 around the crowded
-M6 over the half macros (runs/release_1.0.rst, section What limits the clock).
+Against r20's record run, r22 closes setup (-6.3 ps at SS to met), clock slew at TT (103.8 ps
+at 155 pins to none over 60 ps) and drc (one V1.S.2 marker to none). Its ECO stage now starts
+with a clock pass: it swaps the combinational cells of near-critical paths to SLVT on the
+routed parasitics, splits the clock leaves whose pins see more than 55 ps, and moves the two
+clock gates whose own V1 cuts lay closer than 23 nm to a routed V1. Two misses are new, and
+both come from the passes after the clock pass timing its changed nets on global-route
+estimates: hold at FF (-9.3 ps, against -5.3 ps in r20) and nine test-enable pins over the
+slew limit on a net that the clock pass routed again. The clock still misses its insertion and
+skew limits: the global router takes the far spine stage and three far ribs partly onto M4 and
+M5 around the crowded M6 over the half macros (runs/release_1.0.rst, section What limits the
+clock).
 
 Closed:
 
 - RTL of every unit at full size, DIRECTIONS 4, all 19 macros with the plan's instance names.
 - Self-checking testbench with a bit-exact reference model: twelve runs, every output cycle
   compared, DR-1 to DR-9 and R2-1 to R2-5 covered (see the design review table).
-- Sign-off on r20 (record run): lock, size, structure, design, equiv, bench, coverage,
-  gatesim (24 of 24), rtl, mutants, crossings, lvs, grid, placement, power, parasitics,
-  corners, ir, exceptions, constrained, sdc, macros, routing, goals and faults (7 of 7) pass.
-  antenna is N/A because the kit's technology LEF has no antenna rules, rebuilt and frozen
-  because nothing is listed, and levels because there is no hardened block; record wrote
-  18 figures to runs/signoff.csv, and the release run's record check passed (20 of 20 items).
-- Electrical on r20: no pin over the slew, capacitance or fanout limits at any corner (worst
-  slew 319.6 ps at SS). The check failed in both runs on one item only, the pending entry
-  for slew that no longer held a miss; the entry was removed after the runs (e7cc712).
-- Hold at SS (+11.4 ps) and TT (+8.1 ps) in every mode (signoff, r20).
-- The project's checks on r20's final views (`make own-checks`): scan shift through all 24
-  chains (943 to 944 flip-flops, 1,144 bits each), four-state reset run, 3,360 of 3,360
-  read-data pins straight to their capture registers (DR-12), SLVT 12.41% of 134,903 cells,
-  outline 1.6:1 at 59.9% utilization with pins, keep-outs and chains as planned: all pass.
-- axi_clk insertion: 283.5 ps at SS against 420 ps (check-clocks, r20).
+- Sign-off on r22 (record run): size, structure, design, equiv, bench, coverage, gatesim
+  (24 of 24), rtl, mutants, crossings, drc, macros, placement, power, lvs, grid, ir,
+  parasitics, corners, exceptions, constrained, sdc, routing, goals and faults (8 of 8) pass. lock is N/A in that run, because the checkout had no
+  locked limits beside it, and passes in a run of its own on the same checkout
+  (`signoff run --only lock`, 2 of 2). antenna is N/A because the kit's technology LEF has no
+  antenna rules, rebuilt and frozen because nothing is listed, and levels because there is no
+  hardened block.
+- Setup in func and bist at SS (signoff, r22): +16.6 ps in both modes (r20: -6.3 ps at 3 endpoints); +129.9 ps at TT and +189.4 ps at FF. The path of r20's miss,
+  `u_half_buffer.window[179]`, gained from 244 Vt swaps that the ECO's clock pass makes by odb
+  on the routed parasitics; repair_timing's own swaps had timed their nets on global-route
+  estimates, about 27 ps short of the routed figure (runs/r21_eco_clock_pass.rst).
+- Clock slew at TT (signoff clocks, r22): 52.5 ps at worst, no register clock pin over 60 ps (r20: 103.8 ps, 155 of 22,648 pins over); the clock pass split 16 leaf nets of 25 to 70 pins.
+- DRC (signoff, r22): no marker in the windows that the deck drew; the project's check of V1
+  corner spacing over the whole die (`make check-v1`, flow/check_v1.py) finds no pair closer
+  than 23 nm among 420,182 routed V1 cuts of r22's final DEF (r20: two, one of them the
+  deck's marker).
+- Hold at SS in every mode (signoff, r22): +12.3 ps, and +8.7 ps at TT.
+- The project's checks on r22's final views (`make own-checks`): @OWN@
+- axi_clk insertion within 420 ps at SS (check-clocks): @AXI@.
 - Worst functional path into a macro input, func at SS: +237.6 ps, from
   `u_quarter_buffer.mem_wdata[111]` through the BIST multiplexer to `wd_in[111]` of
-  `quarter_line[7]` (the flow's single-corner view of r20's final database and extraction).
-  Hold at the macro inputs: +74.9 ps at SS and +5.3 ps at FF, same view.
+  `quarter_line[7]` (the flow's single-corner view of r20's final database and extraction; not
+  measured again on r22). Hold at the macro inputs: +74.9 ps at SS and +5.3 ps at FF, same view.
 - Global route with no overflow (11 iterations), detailed route with no marker (7 passes), the
-  ECO's reroute with no marker (r16's route, runs/r16_routed.rst; r20's ECO,
-  runs/r19_eco_scan_hold.rst).
+  ECO's reroute with no marker (r16's route, runs/r16_routed.rst; r22's ECO,
+  runs/r22_eco_clock_vt.rst).
 - Global-route convergence: the spine and ribs' double width kept r13's global route from
   converging; at single width the same database converges in 12 iterations
   (runs/r16_single_width_clock.rst).
-- Hand-off (`make handoff` on r20): GDS, LEF abstract, Liberty at SS, TT and FF for func and
-  bist, netlists, SPEF, standalone SDC per mode, pin table and chain files, each read back in
-  its tool, and the six models agree with the block's own port figures within 2 ps.
+- Hand-off of release 1.0 (`make handoff` on r20): GDS, LEF abstract, Liberty at SS, TT and FF
+  for func and bist, netlists, SPEF, standalone SDC per mode, pin table and chain files, each
+  read back in its tool, and the six models agree with the block's own port figures within
+  2 ps. It has not been made again for r22.
 - Three clock-tree designs, each with its budget and measured result: r12's trunk and H-tree
-  (runs/r12), the spine of r13 to r20 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
+  (runs/r12), the spine of r13 to r22 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
   wire-balanced trunk and H-tree (runs/r17_balanced_tree.rst, tree stage only). None reaches
   350 ps; the spine is kept.
 - Size: the requirements' estimate of 50,000 cells is corrected by trial synthesis to about
@@ -78,32 +87,34 @@ Closed:
 
 Open (the misses stand in `signoff/pending` with their figures and causes):
 
-- Clock insertion and skew (check-clocks on r20's extraction): clk latest 440.0 ps at SS
-  against 350, skew 269.2 ps at SS and 223.9 ps at FF against 80, in every mode. In the flow's
-  global route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the
-  half macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
+- Clock insertion and skew (check-clocks on r22's extraction): @CLOCKS@. In the flow's global
+  route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
+  macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
   `clk_rib_38` and `clk_rib_39` keep 41 to 46 um on M4 and M5; routed alone, the spine net stays
   on M6 and M7 (runs/release_1.0.rst).
 - DR-11: 9 of 19 macros are 15 ps ahead of their launching registers at FF; the half block's
-  eight macros are 13.6 to 122.6 ps behind (the flow's final clock report, r20).
-- Setup (signoff, r20): -6.3 ps at SS in func and bist, 3 endpoints, into
-  `u_half_buffer.window[179]` from a column-select register clocked behind the far spine stage.
-- Hold (signoff, r20): -5.3 ps at FF in every mode, 10 endpoints, nine of them scan inputs
-  whose hold buffers kept their margin on estimated wire only; output hold in shift at FF,
-  -4.6 ps at `s_axi_wready` (with `irq`, 2 endpoints), which the ECO does not see because it
-  repairs in the flow's mode.
-- Clocks (signoff, r20): clock slew at TT 103.8 ps against 60 ps at 155 of 22,648 clock pins,
-  on leaf nets that route on the signal layers; port skew 73.1 ps at SS (82.4 ps at FF)
-  against 47.05 ps at 15 of 461 port registers (`u_blender.pixel_data[10]`).
-- DRC (signoff, r20): one V1.S.2 marker (corner-to-corner spacing of two V1 vias) at
-  (351.38, 226.09) um, beside the M1-M2 via of `clk_tile_154`, in the 208 of 1,040 windows that
-  the deck sampled, as on r16. The router's rules do not include it, and the flow has no DRC
-  repair on the routed database.
-- The ECO touches about 1,545 nets (94 in its slew and setup pass, 1,451 in its hold pass),
-  more than the tens to hundreds an ECO should touch. Six of its eight checks were seen to
-  fail on planted inputs; the checks for a changed clock net and for new cells in a channel
-  have not been (runs/eco_check_faults.rst). Its first detailed route stops on DRT-1231 at the same scan input in every run
-  and routes clean on the retry, which costs about 15 minutes.
+  eight macros are 13.6 to 122.6 ps behind (the flow's final clock report, r20; not measured
+  again on r22).
+- Hold (signoff, r22): -9.3 ps at FF in every mode, 7 endpoints. The worst,
+  `u_blender.mixed_b[2][4]`, is launched from `clk_leaf_160` under `clk_tile_22`, a tile net
+  that the clock pass routed again (it feeds the new copy of `clk_leaf_159`) and that the FF
+  pass timed on its global-route estimate; the six others (-3.4 to -0.8 ps)
+  are scan inputs of registers in the macro channels, which the hold passes leave out because
+  legalization finds no site for their hold cells outside the channel (DPL-0036 in r22's first
+  attempt). Output hold in shift at FF: -1.4 ps at `s_axi_wready` (r20: -4.6 ps with `irq`).
+- Electrical (signoff, r22): 9 clock-gate test enables over 320 ps at SS (worst
+  `clk_icg_24_8/SE`, 431.4 ps), all on `net68813`, which the clock pass routed again after
+  moving `u_half_buffer.g_macro[4].u_gate_x.u_icg` one site; the SS pass saw the net without
+  wires and found no miss on its estimate. The next step is to route the clock pass's nets in
+  detail before the SS pass, or to repair the nets without wires to a tighter slew limit.
+- Clocks (signoff, r22): port skew 73.3 ps at SS, 79.0 ps at TT and 82.6 ps at FF against 47.05 ps at 15 of 461 port registers (`u_blender.pixel_data[10]`), in func and bist, as on r20: the pixel output registers hang on `clk_leaf_220` and `clk_leaf_221` behind the far spine stage, about 45 ps after their neighbours.
+- The ECO touches about 1,590 nets (57 in its clock pass, 10 in its SS pass, 1,501 in its FF
+  pass, 24 in its shift pass), more than the tens to hundreds an ECO should touch. Nine of its
+  stop-checks were seen to fail on planted inputs; the checks for a changed clock net outside
+  the clock pass's list, for new cells of a hold pass in a channel and the leaf split's own
+  stops have not been (runs/eco_check_faults.rst). Its first detailed route stops on DRT-1231
+  at the same scan input in every run and routes clean on the retry, which costs about
+  15 minutes.
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
   is most crowded.
