@@ -139,11 +139,12 @@ test or run exists and passes.
      - medium
      - Leaves are BUFx16f with at most 80 flip-flops and about 60 fF, clock-gate copies are
        ICGx8DC with at most about 40 fF, which switch faster than an ICGx4 at 25 fF, and
-       spine repeaters are at most 130 um apart.
-     - sign-off clocks (clock slew at TT at register clock pins) on r20: 103.8 ps at 155 of
-       22,648 pins, a miss on leaf nets routed on the signal layers (r16's route, which r20
-       keeps); leaf slews at SS on the tree estimate at most 47.8 ps (leaves) and 40.0 ps
-       (copies), r13h
+       spine repeaters are at most 130 um apart. After routing, the ECO's clock pass splits
+       every leaf whose pins see more than 55 ps at SS (16 leaves on r20's route).
+     - sign-off clocks (clock slew at TT at register clock pins) on r22: 52.5 ps at worst, no
+       pin over 60 ps (r20, before the split: 103.8 ps at 155 of 22,648 pins, on leaf nets of
+       up to 2.5 mm routed on the signal layers); leaf slews at SS on the tree estimate at most
+       47.8 ps (leaves) and 40.0 ps (copies), r13h
    * - CR-1
      - The tree's budget table summed to about 367 ps at SS, and a reviewer read it as before
        OCV, which would give about 385 ps; even with the routed spine 10% faster the latest
@@ -203,7 +204,7 @@ test or run exists and passes.
      - medium
      - Clock slew is held by sign-off's clocks check at TT (60 ps at register clock pins); the
        constraints set no clock-path transition limit.
-     - sign-off clocks on r20: 103.8 ps, a miss
+     - sign-off clocks on r22: 52.5 ps, met (r20: 103.8 ps, a miss)
    * - CR-8
      - The plan routes signals on M2 to M7, while the requirements allow M1 to M7.
      - low

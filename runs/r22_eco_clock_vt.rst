@@ -87,4 +87,26 @@ do.
 Sign-off (record run)
 ---------------------
 
-Filled in from the record run below.
+``make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``: every flow
+stage unchanged by content, then the record run of signoff (about 1 h 48 min; routing, its last
+check, ended at 5,995 s) and the project's own checks. Excerpts in r22_excerpts.txt.
+
+- SIGNOFF OPEN, the first run that is not FAIL: 25 checks pass (size, structure, design, equiv,
+  coverage, bench, gatesim 24 of 24, rtl, grid, mutants, crossings, drc, macros, placement,
+  power, lvs, ir, parasitics, corners, exceptions, constrained, sdc, routing, goals, faults
+  8 of 8); slack, clocks and electrical are open, every failing item on the pending list;
+  record wrote 18 figures to runs/signoff.csv.
+- lock was N/A, because the checkout had no locked limits beside it; ``signoff run --only
+  lock`` on the same checkout, with them copied beside it, passed 2 of 2.
+- Setup: +16.6 ps at SS in func and bist (``u_half_buffer.window[191]`` to
+  ``upscaler_half.gradient_x[0][9]``), +129.9 ps at TT, +189.4 ps at FF; r20: -6.3 ps.
+- Hold: +12.3 ps at SS, +8.7 ps at TT, -9.3 ps at FF in every mode (7 endpoints, 19.9 ps in
+  all); output hold in shift at FF -1.4 ps at ``s_axi_wready`` (r20: -4.6 ps, two ports).
+- Clocks: clock slew at TT 52.5 ps at worst, no pin over 60 ps (r20: 103.8 ps at 155 pins);
+  port skew 73.3, 79.0 and 82.6 ps at SS, TT and FF against 47.05 ps at 15 of 461 port
+  registers, as r20.
+- Electrical: the nine test enables of ``net68813``, 431.4 ps at SS, 412.3 ps at TT,
+  405.7 ps at FF.
+- drc: 258 rules on the drawn windows, no judged marker (r20: one V1.S.2).
+- Power 129.0 mW on the workload run, IR drop 0.91% (VDD) and 0.85% (VSS), 1.403 m of wire,
+  134,922 placed cells with 21,073 um2 of cell area (r20: 21,068 um2).

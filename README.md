@@ -8,7 +8,7 @@ feathered seams, one 30-bit pixel per cycle of the 1.0625 GHz core clock. It is 
 block with 19 SRAM macros, memory BIST and full scan, configured over AXI4-Lite at half the core
 clock.
 
-![Routed block, run r20 (release 1.0)](runs/r20_routed.png)
+![Routed block, run r22](runs/r22_routed.png)
 
 The specification is in `doc/`: the plan (function, pipeline, memories, clocks, floorplan),
 the interface note (ports, registers, frame timing, reset, ordering rules) and the design
@@ -59,12 +59,16 @@ Closed:
   than 23 nm among 420,182 routed V1 cuts of r22's final DEF (r20: two, one of them the
   deck's marker).
 - Hold at SS in every mode (signoff, r22): +12.3 ps, and +8.7 ps at TT.
-- The project's checks on r22's final views (`make own-checks`): @OWN@
-- axi_clk insertion within 420 ps at SS (check-clocks): @AXI@.
+- The project's checks on r22's final views (`make own-checks`): scan shift through all
+  24 chains (943 to 944 flip-flops, 1,144 bits each), four-state reset run, 3,360 of 3,360
+  read-data pins straight to their capture registers (DR-12), SLVT 12.60% of 134,922 cells,
+  outline, pins, keep-outs and chains as planned, and no V1 pair closer than 23 nm over the die
+  (check-v1): all pass; check-clocks fails (below).
+- axi_clk insertion within 420 ps at SS (check-clocks): 282.7 ps at SS (r22).
 - Worst functional path into a macro input, func at SS: +237.6 ps, from
   `u_quarter_buffer.mem_wdata[111]` through the BIST multiplexer to `wd_in[111]` of
-  `quarter_line[7]` (the flow's single-corner view of r20's final database and extraction; not
-  measured again on r22). Hold at the macro inputs: +74.9 ps at SS and +5.3 ps at FF, same view.
+  `quarter_line[7]` (the flow's single-corner view of r22's final database and extraction, as
+  on r20). Hold at the macro inputs: +74.9 ps at SS and +5.2 ps at FF, same view (r20: +5.3 ps).
 - Global route with no overflow (11 iterations), detailed route with no marker (7 passes), the
   ECO's reroute with no marker (r16's route, runs/r16_routed.rst; r22's ECO,
   runs/r22_eco_clock_vt.rst).
@@ -87,14 +91,14 @@ Closed:
 
 Open (the misses stand in `signoff/pending` with their figures and causes):
 
-- Clock insertion and skew (check-clocks on r22's extraction): @CLOCKS@. In the flow's global
+- Clock insertion and skew (check-clocks on r22's extraction): clk latest 440.3 ps at SS against 350, skew 269.5 ps at SS and 222.0 ps at FF against 80, in every mode (r20: 440.0, 269.2 and 223.9 ps). In the flow's global
   route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
   macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
   `clk_rib_38` and `clk_rib_39` keep 41 to 46 um on M4 and M5; routed alone, the spine net stays
   on M6 and M7 (runs/release_1.0.rst).
 - DR-11: 9 of 19 macros are 15 ps ahead of their launching registers at FF; the half block's
-  eight macros are 13.6 to 122.6 ps behind (the flow's final clock report, r20; not measured
-  again on r22).
+  eight macros are 12.9 to 122.7 ps behind (the flow's final clock report, r22; r20: 13.6 to
+  122.6 ps).
 - Hold (signoff, r22): -9.3 ps at FF in every mode, 7 endpoints. The worst,
   `u_blender.mixed_b[2][4]`, is launched from `clk_leaf_160` under `clk_tile_22`, a tile net
   that the clock pass routed again (it feeds the new copy of `clk_leaf_159`) and that the FF
@@ -132,39 +136,39 @@ branches, above the 90% bar, with no exclusion.
 
 ## Targets and results
 
-Figures from RTL commit 5bad727. Routed figures are from run r20 (release 1.0, flow of commit
-0cb10d7 from a clean checkout), by `signoff` on its final views (the record run) and by `make
-own-checks`, unless the row names another source. Timing is at SS, TT and FF with 5% OCV and
+Figures from RTL commit 5bad727. Routed figures are from run r22 (r20's detailed route
+through the ECO of commit 66fefa4; record run of commit 418429b), by `signoff` on its final
+views (the record run) and by `make own-checks`, unless the row names another source. Timing is at SS, TT and FF with 5% OCV and
 28 ps setup uncertainty, on extracted parasitics and the macros' typical-only views.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, func | 941 ps | WNS -6.3 ps at SS, 3 endpoints (signoff, routed) | r20 |
-| core clock, bist | 941 ps | WNS -6.3 ps at SS, 3 endpoints (signoff, routed) | r20 |
-| scan shift | 10 ns | setup met, +519.0 ps at SS (signoff, routed); hold: see hold | r20 |
-| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r20 |
-| hold | 10 ps uncertainty, every corner | +11.4 ps at SS, +8.1 ps at TT, -5.3 ps at FF (10 endpoints) in every mode; output hold -4.6 ps in shift at FF (signoff, routed) | r20 |
-| worst functional path into a macro input | met with the BIST multiplexers in place | +237.6 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +74.9 ps at SS, +5.3 ps at FF | the flow's single-corner view, r20 |
-| port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 73.1 ps at SS against 47.05 ps at 15 of 461 port registers | r20 |
+| core clock, func | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r22 |
+| core clock, bist | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r22 |
+| scan shift | 10 ns | setup met, +515.1 ps at SS (signoff, routed); hold: see hold | r22 |
+| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r22 |
+| hold | 10 ps uncertainty, every corner | +12.3 ps at SS, +8.7 ps at TT, -9.3 ps at FF (7 endpoints) in every mode; output hold -1.4 ps in shift at FF (signoff, routed) | r22 |
+| worst functional path into a macro input | met with the BIST multiplexers in place | +237.6 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +74.9 ps at SS, +5.2 ps at FF | the flow's single-corner view, r22 |
+| port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 73.3 ps at SS against 47.05 ps at 15 of 461 port registers | r22 |
 | line time | <= 2,900 cycles | 2,896 | bench, workload run |
 | pixel latency | <= 28 cycles | 26 | bench, workload run |
 | BIST | < 12,000 cycles, pass/fail per macro | 2,568, all 19 pass, every injected fault found | bench, bist run |
-| SLVT share | <= 28% of cells | 12.41% (16,742 of 134,903) on the final netlist | check-vt, r20 |
+| SLVT share | <= 28% of cells | 12.60% (16,999 of 134,922) on the final netlist, with the ECO's 244 Vt swaps | check-vt, r22 |
 | starting utilization | 54%, 1.6:1 | 54.0%, 393.984 x 246.24 um | r06 synthesis and floorplan |
-| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan, r20 |
-| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r20 |
-| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r20 |
-| clock insertion | <= 350 ps (420 ps axi_clk) | 440.0 ps (283.5 ps) at SS, routed | check-clocks, r20 |
-| clock skew | <= 80 ps, SRAM pins counted | 269.2 ps at SS, 223.9 ps at FF, routed | check-clocks, r20 |
-| clock slew | <= 60 ps at TT | 103.8 ps, 155 of 22,648 clock pins over | signoff clocks, r20 |
-| macro clock offset (DR-11) | >= 15 ps ahead at FF | 9 of 19 meet it; the half block's macros 13.6 to 122.6 ps behind | the flow's final clock report, r20 |
-| data slew | <= 320 ps | none over at any corner (worst 319.6 ps at SS) | signoff electrical, r20 |
-| routing | no overflow, then no violation | no overflow; no router marker; signoff drc: one V1.S.2 marker; signoff routing passes | r20 |
-| static IR drop | <= 3% per rail | 0.91% on VDD, 0.89% on VSS (static, ideal supplies on the M9 pins) | signoff ir, r20 |
-| power | | 128.9 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.3 mW, leakage 2.9 mW) | signoff power, r20 |
-| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,619 at DIRECTIONS 4 (closed) | signoff size, r20 |
-| coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage, r20 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; survivors 22, 96, 102 and 107 change no port (design review) | signoff mutants, r20 |
+| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan and signoff figures, r22 |
+| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r22 |
+| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r22 |
+| clock insertion | <= 350 ps (420 ps axi_clk) | 440.3 ps (282.7 ps) at SS, routed | check-clocks, r22 |
+| clock skew | <= 80 ps, SRAM pins counted | 269.5 ps at SS, 222.0 ps at FF, routed | check-clocks, r22 |
+| clock slew | <= 60 ps at TT | 52.5 ps, none of 22,648 clock pins over | signoff clocks, r22 |
+| macro clock offset (DR-11) | >= 15 ps ahead at FF | 9 of 19 meet it; the half block's macros 12.9 to 122.7 ps behind | the flow's final clock report, r22 |
+| data slew | <= 320 ps | 9 clock-gate test enables over, worst 431.4 ps at SS (r20: none over) | signoff electrical, r22 |
+| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass; no V1 pair under 23 nm over the whole die (check-v1) | r22 |
+| static IR drop | <= 3% per rail | 0.91% on VDD, 0.85% on VSS (static, ideal supplies on the M9 pins) | signoff ir, r22 |
+| power | | 129.0 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.4 mW, leakage 2.9 mW) | signoff power, r22 |
+| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,619 at DIRECTIONS 4 (closed) | signoff size, r22 |
+| coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage, r22 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; survivors 22, 96, 102 and 107 change no port (design review) | signoff mutants, r22 |
 
 ## Test command
 
@@ -178,16 +182,17 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF and
 `signoff run --early` on the placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of e7cc712 with an empty HOME ran
-it green in 21 minutes. The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; a clean clone of 356f0e1 with an empty HOME ran
+it green in 19 minutes. The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree, global and detailed routing, the post-route ECO stage
 (`flow/eco.mk`: a clock pass that swaps cells on near-critical paths to SLVT on the routed
 parasitics, splits the clock leaves over the slew target and moves clock gates off a V1
 spacing conflict; slew and setup at SS; hold at FF outside the macro channels, in rounds; hold
 in shift mode; incremental and detailed routes of the changed nets) and extraction to the GDS. `make signoff` rebuilds
 everything and runs every check of `signoff` and the project's own checks on the final views
-(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r20; a stage repeats exactly at a fixed thread
-count, and r20 rebuilt r16's detailed route byte for byte from a clean checkout;
+(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r22; a stage repeats exactly at a fixed thread
+count, and r20 rebuilt r16's detailed route byte for byte from a clean checkout, so r22, which
+takes that route through the ECO of 66fefa4, is what a clean checkout of it builds;
 `SIGNOFF_ARGS=--record` makes it the record run, and `SIGNOFF_JOBS` sets its cores).
 `make checks` runs the project's own checks, `make check-v1 V1_INPUT=<def>` judges the corner
 spacing of every V1 cut of a routed DEF over the whole die (sign-off's deck draws a sample of
@@ -203,8 +208,8 @@ minutes at `-j2`); `make pins-doc HANDOFF_RUN=<run>` renews `doc/pins.rst` from 
 Each of the project's own checks has a `[[fault]]` entry in `signoff/nyons_fvu.toml`, which
 plants a bad input in a copy of the project and its build and names the message the check must
 fail with. `signoff run signoff/nyons_fvu.toml --only faults -j 3` runs the eight entries on
-the build's synthesized netlist and placed database in about 8 minutes (479 s for seven in
-r20's record run), most of it in the two scan shift simulations, and they are left out of
+the build's synthesized netlist and placed database in about 8 minutes (481 s in r22's
+record run), most of it in the two scan shift simulations, and they are left out of
 `make ci`. Because check-clocks misses its limits on the routed block, its fault is planted in
 a small stand-in clock tree (`tests/faults/clock_tree.v`) that meets them; check-v1's is
 planted in a stand-in DEF of one clock gate and one routed V1 (`tests/faults/v1_stand_in.def`),
