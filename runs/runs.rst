@@ -245,14 +245,14 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - r21_eco_clock_pass.rst
    * - r22
      - 5bad727
-     - ECO and final again on r20's route with the Vt swaps on routed parasitics in the clock pass (66fefa4); record run of signoff
-     - +16.6 (SS, timing view)
+     - ECO and final again on r20's route with the Vt swaps on routed parasitics in the clock pass (66fefa4); record run of signoff: SIGNOFF OPEN, 25 pass
+     - +16.6 (SS, signoff)
      - 0
      - +16.6
-     - -9.3 (FF, timing view); +12.3 SS
+     - -9.3 (FF, signoff, 7 endpoints); +12.3 SS, +8.7 TT
      - as r20
-     - router 0 markers; check-v1 passes
-     - r20 +0.1%
+     - router 0 markers; signoff drc: 0; check-v1 passes
+     - 21,073
      - r22_eco_clock_vt.rst, r22_routed.png, r22_excerpts.txt
    * - r17a to r17e
      - 5bad727
