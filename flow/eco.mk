@@ -1,10 +1,12 @@
 # POST-ROUTE ECO
 # Between route and final, four passes, each in a session of its own on its input's
 # parasitics, extracted in a session before it, with incremental global routes: the clock pass
-# splits the clock leaves over the slew target and moves clock gates off a V1 spacing conflict;
-# the SS pass repairs slew and setup; the FF pass repairs hold in the flow's mode, and the shift
-# pass hold in shift mode. The changed nets are then routed in detail, extracted and timed in
-# the single-corner view.
+# swaps cells of near-critical paths to SLVT, splits the clock leaves over the slew target,
+# gives the late port registers a leaf of their own and moves clock gates off a V1 spacing
+# conflict; its changed nets are then routed in detail and extracted, so that the passes after
+# it time the changed clock tree on routed parasitics; the SS pass repairs slew and setup; the
+# FF pass repairs hold in the flow's mode, and the shift pass hold in shift mode. The changed
+# nets are then routed in detail, extracted and timed in the single-corner view.
 include flow/timing_view.mk
 
 ECO_SCRIPTS = $(addprefix flow/,corner_libs.tcl clock_report.tcl eco_extract.tcl eco.tcl corners.tcl eco_route.tcl)
@@ -23,13 +25,13 @@ eco-route: route
 	  $(call run_step,eco_extract,$(OUT)/route.odb,$(ECO)/route.spef) && \
 	  mv $(LOGS)/eco_extract.log $(LOGS)/eco_extract_route.log && \
 	  echo "  eco clock" && ECO_CORNER=SS ECO_MODE=clock ECO_SPEF=$(ECO)/route.spef $(call run_eco,$(OUT)/route.odb,$(ECO)/eco_clock.odb,eco_clock) && \
-	  $(call run_step,eco_extract,$(ECO)/eco_clock.odb,$(ECO)/eco_clock.spef) && \
-	  echo "  eco SS" && ECO_CORNER=SS ECO_SPEF=$(ECO)/eco_clock.spef $(call run_eco,$(ECO)/eco_clock.odb,$(ECO)/eco_SS.odb,eco_SS) && \
+	  $(call eco_route,$(ECO)/eco_clock.odb,$(ECO)/eco_clock_routed.odb,eco_clock_route,clock) && \
+	  echo "  eco SS" && ECO_CORNER=SS ECO_SPEF=$(ECO)/eco_clock_routed.spef $(call run_eco,$(ECO)/eco_clock_routed.odb,$(ECO)/eco_SS.odb,eco_SS) && \
 	  $(call run_step,eco_extract,$(ECO)/eco_SS.odb,$(ECO)/eco_SS.spef) && \
 	  echo "  eco FF" && ECO_CORNER=FF ECO_SPEF=$(ECO)/eco_SS.spef $(call run_eco,$(ECO)/eco_SS.odb,$(ECO)/eco_FF.odb,eco_FF) && \
 	  $(call run_step,eco_extract,$(ECO)/eco_FF.odb,$(ECO)/eco_FF.spef) && \
 	  echo "  eco shift" && ECO_CORNER=FF ECO_MODE=shift ECO_SPEF=$(ECO)/eco_FF.spef $(call run_eco,$(ECO)/eco_FF.odb,$(ECO)/eco_shift.odb,eco_shift) && \
-	  $(call eco_route,$(ECO)/eco_shift.odb,$(OUT)/route_eco.odb),\
+	  $(call eco_route,$(ECO)/eco_shift.odb,$(OUT)/route_eco.odb,eco_route,clock SS FF shift),\
 	  $(OUT)/route_eco.odb)
 
 # $(1) input database, $(2) output database, $(3) log
@@ -38,23 +40,28 @@ run_eco = FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) $(OPENROAD) flow/eco.tcl > $(LOGS)/$(
 
 # A detailed route of this block takes about 23 GB, so each attempt starts only with
 # ECO_ROUTE_MEMORY_GB available. An attempt stopped by DRT-1231 names its net, and the next
-# one destroys that net's wires as well.
+# one destroys that net's wires as well. ECO_ROUTE_NETS are destroyed from the first attempt:
+# _003297_, whose scan input upscaler_half.column_ends[4][49]/SI stopped the first detailed
+# route of the ECO with DRT-1231 in r20, r21 and r22 alike, and routed clean on the retry, at
+# a cost of about 15 minutes a run.
 ECO_ROUTE_ATTEMPTS ?= 4
 ECO_ROUTE_MEMORY_GB ?= 28
+ECO_ROUTE_NETS ?= _003297_
 
-# $(1) input database, $(2) output database
-eco_route = nets=""; routed=0; \
+# $(1) input database, $(2) output database (its extraction beside it, .spef), $(3) log name,
+# $(4) the passes whose congestion reports the route checks
+eco_route = nets="$(ECO_ROUTE_NETS)"; routed=0; \
   for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
     available=$$(free -g | awk "/^Mem:/ {print \$$7}"); \
     if [ $$available -lt $(ECO_ROUTE_MEMORY_GB) ]; then \
       echo "eco_route: $$available GB available, $(ECO_ROUTE_MEMORY_GB) GB needed"; exit 1; \
     fi; \
-    echo "  eco_route $$attempt$${nets:+, rerouting$$nets}"; \
-    if ECO_REROUTE_NETS="$$nets" FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) \
-      openroad -threads $(ROUTE_CORES) -no_init -no_splash -exit flow/eco_route.tcl > $(LOGS)/eco_route_$$attempt.log 2>&1; then \
+    echo "  $(3) $$attempt$${nets:+, rerouting $$nets}"; \
+    if ECO_ROUTE_NAME=$(3) ECO_ROUTE_PASSES="$(4)" ECO_REROUTE_NETS="$$nets" FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) \
+      openroad -threads $(ROUTE_CORES) -no_init -no_splash -exit flow/eco_route.tcl > $(LOGS)/$(3)_$$attempt.log 2>&1; then \
       routed=1; break; \
     fi; \
-    if [ ! -s $(FLOW_REPORTS)/eco_route_retry.txt ]; then tail -n 30 $(LOGS)/eco_route_$$attempt.log; exit 1; fi; \
+    if [ ! -s $(FLOW_REPORTS)/eco_route_retry.txt ]; then tail -n 30 $(LOGS)/$(3)_$$attempt.log; exit 1; fi; \
     nets="$$nets $$(cat $(FLOW_REPORTS)/eco_route_retry.txt)"; \
   done; \
   [ $$routed = 1 ] || { echo "eco_route: DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }

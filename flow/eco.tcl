@@ -193,6 +193,166 @@ if {$pass eq "clock"} {
   }
 }
 
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {a b} {
+  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]
+}
+# LATE PORT REGISTERS, THE PLAN
+# Clock pass only. Sign-off's port skew wants every register at a port within 47.05 ps of the
+# clock's mean arrival. In r20 and r22 fifteen pixel output registers (u_blender.pixel_data)
+# hung on clk_leaf_220 and clk_leaf_221 under clk_tile_100 and clk_tile_104 of the far ribs,
+# about 45 ps after their neighbours on clk_leaf_218 and clk_leaf_219 under clk_tile_95, and
+# 73.3 ps (SS) to 82.6 ps (FF) after the mean, while those neighbours met the limit at every
+# corner. A register at a port on a leaf buffer of the tree, more than port_late ps after the
+# mean at SS, moves to a new leaf buffer: a copy of its leaf buffer at the centre of the moved
+# registers, fed from the input net of another leaf buffer (a tile net) that reaches the clock
+# pin through buffers only, is at least the lateness less 30 ps earlier and no more than the
+# lateness plus 10 ps, and lies nearest to the registers. The registers then see about that
+# tile's arrival. The latency is the one of sign-off's port budgets, midway between the early
+# and the late arrival. The plan is made here, on the routed parasitics and before any netlist
+# edit, since the timer stops after such edits (EST-0104); the edit follows the leaf split.
+set port_late 40
+set port_moves {}
+proc mid_latency {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+# The net's drivers up to the clock pin are all buffers
+proc reaches_clock_pin {net} {
+  set port [[ord::get_db_block] findBTerm clk]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[$port getNet] eq $net} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+if {$pass eq "clock"} {
+  set mean [mean_clock_arrival clk]
+  # Registers at ports: those that a data port reaches, or that reach an output port, through
+  # combinational cells only (the clock, reset, test-mode and scan-enable pins left out)
+  set port_cells {}
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni {clk rst_n test_mode scan_en} && [$bterm getNet] ne "NULL"} {
+      lappend frontier [list [$bterm getNet] [$bterm getIoType]]
+    }
+  }
+  set seen {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier item]
+    if {[dict exists $seen $item]} {
+      continue
+    }
+    dict set seen $item 1
+    lassign $item net direction
+    if {$direction eq "INPUT"} {
+      set cells {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend cells [$iterm getInst]
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+    }
+    foreach inst $cells {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set port_cells $inst 1
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]
+            && (($direction eq "INPUT" && [$iterm isOutputSignal]) || ($direction ne "INPUT" && [$iterm isInputSignal]))} {
+          lappend frontier [list [$iterm getNet] $direction]
+        }
+      }
+    }
+  }
+  puts "late port registers: [dict size $port_cells] registers at ports"
+  # Leaf buffers of the tree: BUFx16f cells named clk_leaf_*, on a net that reaches the clock pin
+  set leaf_inputs {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_leaf_[0-9]+_buffer$} [$inst getName]] && [reaches_clock_pin [[$inst findITerm A] getNet]]} {
+      set input [$inst findITerm A]
+      lappend leaf_inputs [list $inst [mid_latency [db_to_sta $input]]]
+    }
+  }
+  set late {}
+  foreach inst [dict keys $port_cells] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clk_leaf_[0-9]+_buffer$} [[$driver getInst] getName]]
+        || ![reaches_clock_pin [[[$driver getInst] findITerm A] getNet]]} {
+      continue
+    }
+    set latency [mid_latency [db_to_sta $clock_pin]]
+    if {$latency - $mean > $port_late} {
+      dict lappend late [[$clock_pin getNet] getName] [list $clock_pin $latency]
+    }
+  }
+  dict for {leaf_name pins} $late {
+    set leaf_buffer [[[$block findNet $leaf_name] getFirstOutput] getInst]
+    set input_latency [mid_latency [db_to_sta [$leaf_buffer findITerm A]]]
+    set latencies [lmap item $pins {lindex $item 1}]
+    set least [expr {[tcl::mathfunc::max {*}$latencies] - $mean - 30}]
+    set most [expr {[tcl::mathfunc::min {*}$latencies] - $mean + 10}]
+    set centre [centroid [lmap item $pins {inst_centre [[lindex $item 0] getInst]}]]
+    set chosen ""
+    set best 1e18
+    foreach candidate $leaf_inputs {
+      lassign $candidate inst latency
+      set earlier [expr {$input_latency - $latency}]
+      if {$inst eq $leaf_buffer || $earlier < $least || $earlier > $most} {
+        continue
+      }
+      set distance [distance [inst_centre $inst] $centre]
+      if {$distance < $best} {
+        set best $distance
+        set chosen $inst
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "late port registers: %d on %s, %.1f ps after the mean at worst, find no tile net %.1f to %.1f ps earlier, left alone" \
+        [llength $pins] $leaf_name [expr {[tcl::mathfunc::max {*}$latencies] - $mean}] $least $most]
+      continue
+    }
+    set tile_net [[$chosen findITerm A] getNet]
+    puts [format "late port registers: %d on %s, %.1f ps after the mean at worst, move to a new leaf on %s (beside %s, %.1f ps earlier, %.1f um from their centre)" \
+      [llength $pins] $leaf_name [expr {[tcl::mathfunc::max {*}$latencies] - $mean}] [$tile_net getName] [$chosen getName] \
+      [expr {$input_latency - [mid_latency [db_to_sta [$chosen findITerm A]]]}] [expr {$best / double($dbu)}]]
+    lappend port_moves [list $leaf_name [$leaf_buffer getMaster] [$tile_net getName] [lmap item $pins {lindex $item 0}] $centre]
+  }
+  puts "late port registers: mean arrival of clk [format %.1f $mean] ps at SS, [llength $port_moves] leaves to move from"
+}
+
 # The incremental global route starts after the Vt swaps, which change no connection and keep
 # their wires.
 global_route -start_incremental
@@ -211,22 +371,6 @@ global_route -start_incremental
 # after these edits of the netlist stops the estimator with EST-0104.
 set split_limit 55
 set split_nets {}
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc distance {a b} {
-  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
-}
-proc centroid {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]
-}
 proc split_leaf {net} {
   global block split_nets
   set driver ""
@@ -349,6 +493,41 @@ if {$pass eq "clock"} {
     incr split_count
   }
   puts "clock leaf split: $split_count of [dict size $over] nets over $split_limit ps at SS"
+}
+
+# LATE PORT REGISTERS, THE EDIT
+# The plan above: each group of late registers at a port takes a new leaf buffer, named apart
+# from its net (see the split), placed at their centre outside the macro channels.
+set port_leaves 0
+foreach move $port_moves {
+  lassign $move leaf_name master tile_name clock_pins centre
+  lassign $centre x y
+  set channel [channel_at $x $y]
+  if {[llength $channel]} {
+    lassign $channel x0 y0 x1 y1
+    set x [expr {$x - $x0 < $x1 - $x ? $x0 - [$master getWidth] : $x1 + [$master getWidth]}]
+  }
+  set copy [odb::dbInst_create $block $master ${leaf_name}_port_buffer]
+  if {$copy eq "NULL"} {
+    error "late port registers: cannot create ${leaf_name}_port_buffer"
+  }
+  set tile_net [$block findNet $tile_name]
+  [$copy findITerm A] connect $tile_net
+  set new_net [odb::dbNet_create $block ${leaf_name}_port]
+  $new_net setSigType CLOCK
+  [$copy findITerm Y] connect $new_net
+  lappend split_nets $tile_name ${leaf_name}_port
+  foreach clock_pin $clock_pins {
+    lappend split_nets [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+    $clock_pin connect $new_net
+  }
+  $copy setOrient R0
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  incr port_leaves
+  puts [format "late port registers: %s_port_buffer on %s takes %d registers from %s at (%.2f, %.2f)" \
+    $leaf_name $tile_name [llength $clock_pins] $leaf_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # CLOCK GATES BESIDE A ROUTED V1
@@ -682,13 +861,13 @@ if {$pass eq "clock"} {
       }
     }
   }
-  set channel_ends 0
+  set channel_pins {}
   foreach pin [all_registers -data_pins] {
     if {[in_channel [[sta::sta_to_db_pin $pin] getBBox]]} {
-      lappend excluded $pin
-      incr channel_ends
+      lappend channel_pins $pin
     }
   }
+  set channel_ends [llength $channel_pins]
   if {![file exists $critical_file]} {
     error "no list of setup-critical endpoints from the SS pass: $critical_file"
   }
@@ -705,7 +884,7 @@ if {$pass eq "clock"} {
   }
   close $in
   puts "hold repair leaves out [llength $capture_flops] capture flip-flops, $channel_ends channel pins, $critical setup-critical endpoints"
-  set_false_path -hold -to $excluded
+  set_false_path -hold -to [concat $excluded $channel_pins]
   # Rounds of repair, legalization and incremental global route, until hold is met on the
   # global-route estimates of the legalized cells, or after three rounds. The estimates follow
   # the moved cells only once the incremental global route has ended. In r20 the one round
@@ -728,6 +907,76 @@ if {$pass eq "clock"} {
     }
     global_route -start_incremental
   }
+  unset_path_exceptions -hold -to [concat $excluded $channel_pins]
+
+  # CHANNEL ENDPOINTS
+  # A register pin in a macro channel that still misses hold (in r22, six scan inputs at FF,
+  # -3.4 to -0.8 ps) gets one BUFx2 (RVT) before it, placed outside the channel: beside the
+  # net's driver where that lies outside, else at the nearer mouth of the channel, so that the
+  # wire to the mouth and back adds to the delay. No cell goes into a channel.
+  set_false_path -hold -to $excluded
+  set in_channel_pins {}
+  foreach pin $channel_pins {
+    dict set in_channel_pins [get_full_name $pin] 1
+  }
+  set core [$block getCoreArea]
+  proc outside_channels {x y step} {
+    global dbu
+    while {[llength [set channel [channel_at $x $y]]]} {
+      lassign $channel x0 y0 x1 y1
+      set y [expr {$step < 0 ? $y0 - round(1.5 * $dbu) : $y1 + round(1.5 * $dbu)}]
+    }
+    return $y
+  }
+  proc in_macro {x y} {
+    global macros
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  global_route -start_incremental
+  set reference [cell_masters]
+  set channel_buffers 0
+  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![dict exists $in_channel_pins [get_full_name $pin]]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    lassign [inst_centre [$iterm getInst]] x y
+    if {$driver ne "NULL" && ![in_channel [[$driver getInst] getBBox]]} {
+      lassign [inst_centre [$driver getInst]] tx ty
+    } else {
+      set tx $x
+      set ty ""
+      foreach step {-1 1} {
+        set candidate [outside_channels $x $y $step]
+        if {$candidate > [$core yMin] + $dbu && $candidate < [$core yMax] - $dbu && ![in_macro $x $candidate]
+            && ($ty eq "" || abs($candidate - $y) < abs($ty - $y))} {
+          set ty $candidate
+        }
+      }
+      if {$ty eq ""} {
+        puts "channel endpoint [get_full_name $pin]: no mouth of its channel inside the core, left alone"
+        continue
+      }
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -location [list [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}]] -buffer_name channel_hold
+    incr channel_buffers
+    puts [format "channel endpoint %s (%.2f ps): BUFx2 at (%.2f, %.2f)" [get_full_name $pin] \
+      [get_property $path slack] [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}]]
+  }
+  legalize $reference
+  destroy_changed_wires
+  end_incremental_route
+  puts [format "channel endpoints: %d buffers outside the channels, worst hold slack on the legalized cells %.2f ps" \
+    $channel_buffers [sta::worst_slack -min]]
   unset_path_exceptions -hold -to $excluded
 }
 
@@ -751,10 +1000,11 @@ foreach inst $changed_cells {
     incr channel_cells
   }
 }
-# The hold buffers are the new cells that repair_timing -hold names hold<number>.
+# The hold buffers are the new cells that repair_timing -hold names hold<number>, and those
+# before the channel endpoints, named channel_hold.
 set hold_cells 0
 foreach inst $changed_cells {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|channel_hold.*)$} [$inst getName]]} {
     incr hold_cells
   }
 }
@@ -764,8 +1014,12 @@ puts $out "eco $pass: $channel_cells new or resized cells in macro channels"
 if {$pass eq "clock"} {
   puts $out "eco $pass: [llength [lsort -unique $split_nets]] clock nets split, fed anew or moved, $gate_moves cells moved for V1 corner spacing"
 }
+if {$pass in {FF shift}} {
+  puts $out "eco $pass: $channel_buffers buffers before channel endpoints, outside the channels"
+}
 if {$pass eq "clock"} {
   puts $out "eco $pass: $vt_swaps Vt swaps to SL on routed parasitics, their wires kept"
+  puts $out "eco $pass: $port_leaves new leaf buffers for late registers at ports"
 }
 close $out
 puts [exec cat $reports/eco_$pass.txt]

@@ -1,5 +1,9 @@
 source flow/corners.tcl
 set reports $::env(FLOW_REPORTS)
+# The route after the clock pass (eco_clock_route) and the last one (eco_route) write their
+# reports under their own names, and check the congestion of the passes before them.
+set name $::env(ECO_ROUTE_NAME)
+set passes $::env(ECO_ROUTE_PASSES)
 
 # NETS NAMED BY AN EARLIER DRT-1231
 # ECO_REROUTE_NETS lists nets that stopped an earlier route of the same database, so that the
@@ -30,7 +34,10 @@ foreach net [$block getNets] {
   incr unrouted
 }
 puts "nets to route: $unrouted"
-foreach pass {clock SS FF shift} {
+foreach pass $passes {
+  if {$pass ni {clock SS FF shift}} {
+    error "ECO_ROUTE_PASSES names $pass, which is not one of clock, SS, FF, shift"
+  }
   set congestion $reports/eco_${pass}_congestion.rpt
   if {[file exists $congestion] && [file size $congestion] > 0} {
     error "the $pass pass left global-route overflow, see $congestion"
@@ -49,7 +56,7 @@ file delete -force $retry
 utl::teeStringBegin
 set failed [catch {
   detailed_route \
-    -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 16 -verbose 1
+    -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 4 -droute_end_iter 16 -verbose 1
 } message]
 set output [utl::teeStringEnd]
 if {$failed} {
@@ -65,7 +72,7 @@ if {$failed} {
 
 # CHECKS
 set markers 0
-set drc [open $reports/eco_route_drc.rpt]
+set drc [open $reports/${name}_drc.rpt]
 while {[gets $drc line] >= 0} {
   if {[string match "violation type*" $line]} {
     incr markers
@@ -73,7 +80,7 @@ while {[gets $drc line] >= 0} {
 }
 close $drc
 puts "routing violations: $markers"
-check_antennas -report_file $reports/eco_route_antennas.txt
+check_antennas -report_file $reports/${name}_antennas.txt
 
 write_db $::env(FLOW_OUTPUT)
 
