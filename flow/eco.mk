@@ -3,13 +3,18 @@
 # parasitics, extracted in a session before it, with incremental global routes: the clock pass
 # swaps cells of near-critical paths to SLVT, splits the clock leaves over the slew target,
 # gives the late port registers a leaf of their own and moves clock gates off a V1 spacing
-# conflict; its changed nets are then routed in detail and extracted, so that the passes after
-# it time the changed clock tree on routed parasitics; the SS pass repairs slew and setup; the
-# FF pass repairs hold in the flow's mode, and the shift pass hold in shift mode. The changed
-# nets are then routed in detail, extracted and timed in the single-corner view.
+# conflict. Its database is then routed in detail and extracted, only for parasitics: the SS
+# pass reads that extraction whole, and the FF and shift passes read its part for the clock
+# nets that the clock pass changed (flow/spef_nets.py) over their own input's, so that every
+# pass times the changed clock tree on routed parasitics. The passes go on from the clock
+# pass's own database, because the resizer cannot repair on the routed one (RSZ-0074 on
+# net73651, the enable net of a clock gate that the pass moved, in r23's first attempt). The
+# SS pass repairs slew and setup, the FF pass hold in the flow's mode and the shift pass hold
+# in shift mode. All changed nets are then routed in detail, extracted and timed in the
+# single-corner view.
 include flow/timing_view.mk
 
-ECO_SCRIPTS = $(addprefix flow/,corner_libs.tcl clock_report.tcl eco_extract.tcl eco.tcl corners.tcl eco_route.tcl)
+ECO_SCRIPTS = $(addprefix flow/,corner_libs.tcl clock_report.tcl eco_extract.tcl eco.tcl corners.tcl eco_route.tcl spef_nets.py)
 ECO = $(OUT)/eco
 
 .PHONY: eco eco-route
@@ -26,11 +31,12 @@ eco-route: route
 	  mv $(LOGS)/eco_extract.log $(LOGS)/eco_extract_route.log && \
 	  echo "  eco clock" && ECO_CORNER=SS ECO_MODE=clock ECO_SPEF=$(ECO)/route.spef $(call run_eco,$(OUT)/route.odb,$(ECO)/eco_clock.odb,eco_clock) && \
 	  $(call eco_route,$(ECO)/eco_clock.odb,$(ECO)/eco_clock_routed.odb,eco_clock_route,clock) && \
-	  echo "  eco SS" && ECO_CORNER=SS ECO_SPEF=$(ECO)/eco_clock_routed.spef $(call run_eco,$(ECO)/eco_clock_routed.odb,$(ECO)/eco_SS.odb,eco_SS) && \
+	  python3 flow/spef_nets.py $(ECO)/eco_clock_routed.spef $(ECO)/eco_clock_nets.txt $(ECO)/eco_clock_nets.spef && \
+	  echo "  eco SS" && ECO_CORNER=SS ECO_SPEF=$(ECO)/eco_clock_routed.spef $(call run_eco,$(ECO)/eco_clock.odb,$(ECO)/eco_SS.odb,eco_SS) && \
 	  $(call run_step,eco_extract,$(ECO)/eco_SS.odb,$(ECO)/eco_SS.spef) && \
-	  echo "  eco FF" && ECO_CORNER=FF ECO_SPEF=$(ECO)/eco_SS.spef $(call run_eco,$(ECO)/eco_SS.odb,$(ECO)/eco_FF.odb,eco_FF) && \
+	  echo "  eco FF" && ECO_CORNER=FF ECO_SPEF=$(ECO)/eco_SS.spef ECO_CLOCK_SPEF=$(ECO)/eco_clock_nets.spef $(call run_eco,$(ECO)/eco_SS.odb,$(ECO)/eco_FF.odb,eco_FF) && \
 	  $(call run_step,eco_extract,$(ECO)/eco_FF.odb,$(ECO)/eco_FF.spef) && \
-	  echo "  eco shift" && ECO_CORNER=FF ECO_MODE=shift ECO_SPEF=$(ECO)/eco_FF.spef $(call run_eco,$(ECO)/eco_FF.odb,$(ECO)/eco_shift.odb,eco_shift) && \
+	  echo "  eco shift" && ECO_CORNER=FF ECO_MODE=shift ECO_SPEF=$(ECO)/eco_FF.spef ECO_CLOCK_SPEF=$(ECO)/eco_clock_nets.spef $(call run_eco,$(ECO)/eco_FF.odb,$(ECO)/eco_shift.odb,eco_shift) && \
 	  $(call eco_route,$(ECO)/eco_shift.odb,$(OUT)/route_eco.odb,eco_route,clock SS FF shift),\
 	  $(OUT)/route_eco.odb)
 

@@ -44,7 +44,18 @@ if {![grt::have_routes]} {
 # not in the SPEF (r20: none of the 94 nets that the SS pass left unrouted), so they keep the
 # global-route estimates below.
 set spef $::env(ECO_SPEF)
-read_parasitics $spef
+# The passes after the SS pass read, over their input's extraction, the clock nets that the
+# clock pass changed, from the detailed route of its database (ECO_CLOCK_SPEF, the nets of
+# eco_clock_nets.txt): their own inputs hold those nets without wires. No pass after the clock
+# pass changes a clock net, so these parasitics stay whole.
+proc read_spefs {} {
+  global spef
+  read_parasitics $spef
+  if {[info exists ::env(ECO_CLOCK_SPEF)]} {
+    read_parasitics $::env(ECO_CLOCK_SPEF)
+  }
+}
+read_spefs
 
 # CONSTRAINTS
 # The flow's mode (SIGNOFF_MODE unset) times the scan and BIST paths at the core period with
@@ -60,7 +71,7 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-read_parasitics $spef
+read_spefs
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M6-$::env(FLOW_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) 0.25
 
@@ -69,7 +80,7 @@ set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER
 # EST-0027 and takes no wire for those nets, which on r12 left 47 pins over the slew limit
 # after routing (net70618, 123 um, at 418 ps).
 estimate_parasitics -global_routing
-read_parasitics $spef
+read_spefs
 puts "slew violations: [sta::max_slew_violation_count]"
 
 # MACRO CHANNELS
@@ -1012,6 +1023,16 @@ set out [open $reports/eco_$pass.txt w]
 puts $out "eco $pass: [llength $touched] nets routed again, [llength $changed_cells] new or resized cells, $removed removed, [dict size $moved] moved or changed, $hold_cells hold buffers"
 puts $out "eco $pass: $channel_cells new or resized cells in macro channels"
 if {$pass eq "clock"} {
+  set clock_list [open [file join $work eco_clock_nets.txt] w]
+  set changed_clock_nets 0
+  foreach net $touched {
+    if {[$net getSigType] eq "CLOCK"} {
+      puts $clock_list [$net getName]
+      incr changed_clock_nets
+    }
+  }
+  close $clock_list
+  puts $out "eco $pass: $changed_clock_nets clock nets changed, listed for the passes after it in eco_clock_nets.txt"
   puts $out "eco $pass: [llength [lsort -unique $split_nets]] clock nets split, fed anew or moved, $gate_moves cells moved for V1 corner spacing"
 }
 if {$pass in {FF shift}} {
