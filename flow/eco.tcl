@@ -922,36 +922,21 @@ if {$pass eq "clock"} {
 
   # CHANNEL ENDPOINTS
   # A register pin in a macro channel that still misses hold (in r22, six scan inputs at FF,
-  # -3.4 to -0.8 ps) gets one BUFx2 (RVT) before it, placed outside the channel: beside the
-  # net's driver where that lies outside, else at the nearer mouth of the channel, so that the
-  # wire to the mouth and back adds to the delay. No cell goes into a channel.
+  # -3.4 to -0.8 ps) gets one BUFx2 (RVT) before it, placed beside the net's driver where that
+  # lies outside the channels; the wire from there into the channel adds to the delay, and no
+  # cell goes into a channel. An endpoint whose driver lies in a channel is left alone: r23's
+  # first version put its buffer at the channel's mouth, and the channel's own flip-flops
+  # (SDFHx1) then drove up to 80 um to it, 55 pins over the slew limit at SS (worst 518.4 ps at
+  # channel_hold76704/A).
   set_false_path -hold -to $excluded
   set in_channel_pins {}
   foreach pin $channel_pins {
     dict set in_channel_pins [get_full_name $pin] 1
   }
-  set core [$block getCoreArea]
-  proc outside_channels {x y step} {
-    global dbu
-    while {[llength [set channel [channel_at $x $y]]]} {
-      lassign $channel x0 y0 x1 y1
-      set y [expr {$step < 0 ? $y0 - round(1.5 * $dbu) : $y1 + round(1.5 * $dbu)}]
-    }
-    return $y
-  }
-  proc in_macro {x y} {
-    global macros
-    foreach macro $macros {
-      set box [$macro getBBox]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        return 1
-      }
-    }
-    return 0
-  }
   global_route -start_incremental
   set reference [cell_masters]
   set channel_buffers 0
+  set channel_left 0
   foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {![dict exists $in_channel_pins [get_full_name $pin]]} {
@@ -959,24 +944,12 @@ if {$pass eq "clock"} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set driver [[$iterm getNet] getFirstOutput]
-    lassign [inst_centre [$iterm getInst]] x y
-    if {$driver ne "NULL" && ![in_channel [[$driver getInst] getBBox]]} {
-      lassign [inst_centre [$driver getInst]] tx ty
-    } else {
-      set tx $x
-      set ty ""
-      foreach step {-1 1} {
-        set candidate [outside_channels $x $y $step]
-        if {$candidate > [$core yMin] + $dbu && $candidate < [$core yMax] - $dbu && ![in_macro $x $candidate]
-            && ($ty eq "" || abs($candidate - $y) < abs($ty - $y))} {
-          set ty $candidate
-        }
-      }
-      if {$ty eq ""} {
-        puts "channel endpoint [get_full_name $pin]: no mouth of its channel inside the core, left alone"
-        continue
-      }
+    if {$driver eq "NULL" || [in_channel [[$driver getInst] getBBox]]} {
+      puts [format "channel endpoint %s (%.2f ps): its driver lies in a channel, left alone" [get_full_name $pin] [get_property $path slack]]
+      incr channel_left
+      continue
     }
+    lassign [inst_centre [$driver getInst]] tx ty
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
       -location [list [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}]] -buffer_name channel_hold
     incr channel_buffers
@@ -986,8 +959,8 @@ if {$pass eq "clock"} {
   legalize $reference
   destroy_changed_wires
   end_incremental_route
-  puts [format "channel endpoints: %d buffers outside the channels, worst hold slack on the legalized cells %.2f ps" \
-    $channel_buffers [sta::worst_slack -min]]
+  puts [format "channel endpoints: %d buffers outside the channels, %d left alone, worst hold slack on the legalized cells %.2f ps" \
+    $channel_buffers $channel_left [sta::worst_slack -min]]
   unset_path_exceptions -hold -to $excluded
 }
 
@@ -1036,7 +1009,7 @@ if {$pass eq "clock"} {
   puts $out "eco $pass: [llength [lsort -unique $split_nets]] clock nets split, fed anew or moved, $gate_moves cells moved for V1 corner spacing"
 }
 if {$pass in {FF shift}} {
-  puts $out "eco $pass: $channel_buffers buffers before channel endpoints, outside the channels"
+  puts $out "eco $pass: $channel_buffers buffers before channel endpoints, outside the channels; $channel_left such endpoints with their driver in a channel left alone"
 }
 if {$pass eq "clock"} {
   puts $out "eco $pass: $vt_swaps Vt swaps to SL on routed parasitics, their wires kept"
