@@ -377,6 +377,14 @@ The tree is built from the leaves up:
   few ps): a copy of its driver, fed from the same net, takes the group of pins farther from
   the driver. On r20's route that was 16 leaves of 25 to 70 pins with up to 2.5 mm of wire on
   the signal layers, and afterwards no register clock pin was over 60 ps at TT (run r22).
+* The same pass gives a register at a port that hangs on a leaf more than 40 ps after the
+  clock's mean arrival at SS a new leaf buffer, fed from the tile net of another leaf buffer
+  that lies about that much earlier, nearest to the registers, so that every register at a
+  port stays within the port-skew limit of 47.05 ps. On r20's route that moved fourteen pixel
+  output registers of the far ribs and ``u_blender.pixel_de`` to three new leaves on
+  ``clk_tile_92``, ``clk_tile_94`` and ``clk_tile_95`` (run r23). The pass's database is then
+  routed in detail and extracted, so that the ECO's later passes time the changed tree on
+  routed parasitics.
 
 The budget at SS for the path to the latest sink follows. Figures are the kit's SS tables at
 20 ps input slew (BUFx16f: 25.3 ps at 23 fF, 32.4 ps at 46 fF; ICGx8DC: 26.3 ps at 23 fF,
