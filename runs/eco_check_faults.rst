@@ -38,12 +38,23 @@ ended with exit code 1 and the message below.
    * - eco.tcl, clock pass corner
      - ``ECO_MODE=clock ECO_CORNER=FF``
      - ``the clock pass judges clock slew and runs at SS only``
+   * - eco_route.tcl, passes to check (added with the route after the clock pass, 676ec46)
+     - ``ECO_ROUTE_PASSES="clock bogus"`` on r22's shift-pass database
+     - ``ECO_ROUTE_PASSES names bogus, which is not one of clock, SS, FF, shift``
+   * - flow/spef_nets.py, a named net without a section (41f4f37)
+     - r22's extraction of its clock pass's database, in which the 49 clock nets that the
+       pass changed have no wires, with the list of those nets
+     - ``spef_nets: 49 of 49 nets have no section in .../eco_clock.spef, first axi_clk``
+
+The last two were run in r23's session (the first with the flow of 676ec46, the second with
+flow/spef_nets.py of 41f4f37); each ended with exit code 1. On the same list taken from r22's
+final extraction, where those nets are routed, flow/spef_nets.py wrote all 49 sections.
 
 Not yet seen to fail: eco.tcl's checks that no clock net outside the clock pass's list was
-changed, that no new cell of a hold pass lies in a macro channel, and the clock leaf split's
+changed, that no new cell of a hold pass lies in a macro channel, the clock leaf split's
 stops (an empty group, a copy that cannot be created, a cell orientation other than R0, MX,
-MY or R180). Each needs a pass on a planted database (about four minutes at full size), and
-none was run.
+MY or R180) and the late-port leaf's stop on a copy that cannot be created. Each needs a pass
+on a planted database (about four minutes at full size), and none was run.
 
 The project's check of V1 corner spacing (flow/check_v1.py, make check-v1) was run on
 planted inputs as well; each run ended with exit code 1:

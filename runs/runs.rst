@@ -254,6 +254,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - router 0 markers; signoff drc: 0; check-v1 passes
      - 21,073
      - r22_eco_clock_vt.rst, r22_routed.png, r22_excerpts.txt
+   * - r23
+     - 5bad727
+     - ECO and final again on r20's route with a detailed route after the clock pass, leaves for late port registers and channel-endpoint buffers (27800de); record run of signoff: SIGNOFF OPEN, 28 pass, slack open
+     - +16.6 (SS, signoff)
+     - 0
+     - +16.6
+     - -9.3 (FF, signoff, 7 endpoints); +12.3 SS, +8.7 TT
+     - as r20
+     - router 0 markers; signoff drc: 0; check-v1 passes
+     - 21,078
+     - r23_eco_clock_route.rst, r23_routed.png, r23_excerpts.txt
    * - r17a to r17e
      - 5bad727
      - tree stage on r16's placement, trials of the wire-balanced tree (trunk and H-tree)

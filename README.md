@@ -8,7 +8,7 @@ feathered seams, one 30-bit pixel per cycle of the 1.0625 GHz core clock. It is 
 block with 19 SRAM macros, memory BIST and full scan, configured over AXI4-Lite at half the core
 clock.
 
-![Routed block, run r22](runs/r22_routed.png)
+![Routed block, run r23](runs/r23_routed.png)
 
 The specification is in `doc/`: the plan (function, pipeline, memories, clocks, floorplan),
 the interface note (ports, registers, frame timing, reset, ordering rules) and the design
@@ -17,24 +17,24 @@ receives the block.
 
 ## Status
 
-The block is not signed off. The latest run is r22 (runs/r22_eco_clock_vt.rst): r20's
-detailed route taken again through the ECO stage of commit 66fefa4, and the record run of
-`signoff` on it from a checkout of 418429b. It ends SIGNOFF OPEN (25 checks pass, and every failing item is on the pending list), and its misses stand
-in `signoff/pending` with their figures and causes. Release 1.0 is commit 0cb10d7, built as
-run r20 from a clean checkout (runs/release_1.0.rst); it stays the released version, and its
+The block is not signed off. The latest run is r23 (runs/r23_eco_clock_route.rst): r20's
+detailed route taken again through the ECO stage of commit 27800de, and the record run of
+`signoff` on it from a checkout of 21eff4b. It ends SIGNOFF OPEN (28 checks pass, and the one open check, slack, has every failing item on the pending list), and its misses stand in
+`signoff/pending` with their figures and causes. Release 1.0 is commit 0cb10d7, built as run
+r20 from a clean checkout (runs/release_1.0.rst); it stays the released version, and its
 hand-off views and notes are r20's. The RTL is complete at full size and frozen (see RTL
 freeze).
 
-Against r20's record run, r22 closes setup (-6.3 ps at SS to met), clock slew at TT (103.8 ps
-at 155 pins to none over 60 ps) and drc (one V1.S.2 marker to none). Its ECO stage now starts
-with a clock pass: it swaps the combinational cells of near-critical paths to SLVT on the
-routed parasitics, splits the clock leaves whose pins see more than 55 ps, and moves the two
-clock gates whose own V1 cuts lay closer than 23 nm to a routed V1. Two misses are new, and
-both come from the passes after the clock pass timing its changed nets on global-route
-estimates: hold at FF (-9.3 ps, against -5.3 ps in r20) and nine test-enable pins over the
-slew limit on a net that the clock pass routed again. The clock still misses its insertion and
-skew limits: the global router takes the far spine stage and three far ribs partly onto M4 and
-M5 around the crowded M6 over the half macros (runs/release_1.0.rst, section What limits the
+Against r22, r23 closes the electrical check (nine test enables over 320 ps to none) and the
+clocks check (port skew 82.6 ps to 42.3 ps against 47.05 ps), and the output hold miss of
+shift mode. Its ECO stage now routes the clock pass's database in detail and extracts it, so
+that the passes after the clock pass time the changed tree on routed parasitics, and the clock
+pass gives the registers at ports that hang on the late far ribs a leaf on an earlier tile net.
+Hold at FF still misses by 9.3 ps at 7 endpoints: two whose hold buffers the FF pass timed on
+global-route estimates heavier than the routed nets, and five scan inputs in the macro
+channels whose drivers lie in the channels. The clock still misses its insertion and skew
+limits: the global router takes the far spine stage and three far ribs partly onto M4 and M5
+around the crowded M6 over the half macros (runs/release_1.0.rst, section What limits the
 clock).
 
 Closed:
@@ -42,45 +42,52 @@ Closed:
 - RTL of every unit at full size, DIRECTIONS 4, all 19 macros with the plan's instance names.
 - Self-checking testbench with a bit-exact reference model: twelve runs, every output cycle
   compared, DR-1 to DR-9 and R2-1 to R2-5 covered (see the design review table).
-- Sign-off on r22 (record run): size, structure, design, equiv, bench, coverage, gatesim
-  (24 of 24), rtl, mutants, crossings, drc, macros, placement, power, lvs, grid, ir,
-  parasitics, corners, exceptions, constrained, sdc, routing, goals and faults (8 of 8) pass. lock is N/A in that run, because the checkout had no
-  locked limits beside it, and passes in a run of its own on the same checkout
-  (`signoff run --only lock`, 2 of 2). antenna is N/A because the kit's technology LEF has no
+- Sign-off on r23 (record run): lock, size, structure, design, equiv, bench, coverage, gatesim (24 of 24), rtl, mutants, crossings, drc, macros, placement, power, lvs, grid, ir,
+  parasitics, electrical, corners, exceptions, constrained, clocks, sdc, routing, goals and
+  faults (8 of 8) pass. antenna is N/A because the kit's technology LEF has no
   antenna rules, rebuilt and frozen because nothing is listed, and levels because there is no
   hardened block.
-- Setup in func and bist at SS (signoff, r22): +16.6 ps in both modes (r20: -6.3 ps at 3 endpoints); +129.9 ps at TT and +189.4 ps at FF. The path of r20's miss,
+- Setup in func and bist at SS (signoff, r23): +16.6 ps in both modes (r20: -6.3 ps at 3
+  endpoints); +129.9 ps at TT and +188.4 ps at FF. The path of r20's miss,
   `u_half_buffer.window[179]`, gained from 244 Vt swaps that the ECO's clock pass makes by odb
   on the routed parasitics; repair_timing's own swaps had timed their nets on global-route
   estimates, about 27 ps short of the routed figure (runs/r21_eco_clock_pass.rst).
-- Clock slew at TT (signoff clocks, r22): 52.5 ps at worst, no register clock pin over 60 ps (r20: 103.8 ps, 155 of 22,648 pins over); the clock pass split 16 leaf nets of 25 to 70 pins.
-- DRC (signoff, r22): no marker in the windows that the deck drew; the project's check of V1
+- Electrical (signoff, r23): no pin over 320 ps in any mode or corner, worst 319.6 ps at SS
+  (r22: nine clock-gate test enables on `net68813`, up to 431.4 ps). The SS pass now reads
+  that net, which the clock pass routes again, on routed parasitics and repairs it.
+- Clocks (signoff, r23): port skew 42.3 ps at worst (FF; 37.6 ps at SS, 40.7 ps at TT) against 47.05 ps (r22: 82.6 ps at FF,
+  15 of 461 registers over), and clock slew at TT 52.5 ps at worst, no register clock pin over
+  60 ps (r20: 103.8 ps at 155 pins). The clock pass moved fourteen pixel output registers of
+  the far ribs and `u_blender.pixel_de` to three new leaves on earlier tile nets.
+- Output hold in shift at FF (signoff, r23): met (r22: -1.4 ps at `s_axi_wready`).
+- DRC (signoff, r23): no marker in the windows that the deck drew; the project's check of V1
   corner spacing over the whole die (`make check-v1`, flow/check_v1.py) finds no pair closer
-  than 23 nm among 420,182 routed V1 cuts of r22's final DEF (r20: two, one of them the
+  than 23 nm among 420,290 routed V1 cuts of r23's final DEF (r20: two, one of them the
   deck's marker).
-- Hold at SS in every mode (signoff, r22): +12.3 ps, and +8.7 ps at TT.
-- The project's checks on r22's final views (`make own-checks`): scan shift through all
+- Hold at SS in every mode (signoff, r23): +12.3 ps, and +8.7 ps at TT.
+- The project's checks on r23's final views (`make own-checks`): scan shift through all
   24 chains (943 to 944 flip-flops, 1,144 bits each), four-state reset run, 3,360 of 3,360
-  read-data pins straight to their capture registers (DR-12), SLVT 12.60% of 134,922 cells,
-  outline, pins, keep-outs and chains as planned, and no V1 pair closer than 23 nm over the die
-  (check-v1): all pass; check-clocks fails (below).
-- axi_clk insertion within 420 ps at SS (check-clocks): 282.7 ps at SS (r22).
-- Worst functional path into a macro input, func at SS: +237.6 ps, from
+  read-data pins straight to their capture registers (DR-12), SLVT 12.60% of 134,976 cells,
+  outline, pins, keep-outs and chains as planned (utilization 59.9%), and no V1 pair closer
+  than 23 nm over the die (check-v1): all pass; check-clocks fails (below).
+- axi_clk insertion within 420 ps at SS (check-clocks): 283.0 ps at SS (r23).
+- Worst functional path into a macro input, func at SS: +237.5 ps, from
   `u_quarter_buffer.mem_wdata[111]` through the BIST multiplexer to `wd_in[111]` of
-  `quarter_line[7]` (the flow's single-corner view of r22's final database and extraction, as
-  on r20). Hold at the macro inputs: +74.9 ps at SS and +5.2 ps at FF, same view (r20: +5.3 ps).
+  `quarter_line[7]` (the flow's single-corner view of r23's final database and extraction, as
+  on r20 and r22). Hold at the macro inputs: +74.9 ps at SS and +5.2 ps at FF, same view.
 - Global route with no overflow (11 iterations), detailed route with no marker (7 passes), the
-  ECO's reroute with no marker (r16's route, runs/r16_routed.rst; r22's ECO,
-  runs/r22_eco_clock_vt.rst).
+  ECO's two detailed routes with no marker (r16's route, runs/r16_routed.rst; r23's ECO,
+  runs/r23_eco_clock_route.rst). The ECO's route no longer stops on DRT-1231: the net whose
+  scan input stopped every first attempt since r16 has its wires destroyed from the start.
 - Global-route convergence: the spine and ribs' double width kept r13's global route from
   converging; at single width the same database converges in 12 iterations
   (runs/r16_single_width_clock.rst).
 - Hand-off of release 1.0 (`make handoff` on r20): GDS, LEF abstract, Liberty at SS, TT and FF
   for func and bist, netlists, SPEF, standalone SDC per mode, pin table and chain files, each
   read back in its tool, and the six models agree with the block's own port figures within
-  2 ps. It has not been made again for r22.
+  2 ps. It has not been made again for r22 or r23.
 - Three clock-tree designs, each with its budget and measured result: r12's trunk and H-tree
-  (runs/r12), the spine of r13 to r22 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
+  (runs/r12), the spine of r13 to r23 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
   wire-balanced trunk and H-tree (runs/r17_balanced_tree.rst, tree stage only). None reaches
   350 ps; the spine is kept.
 - Size: the requirements' estimate of 50,000 cells is corrected by trial synthesis to about
@@ -91,34 +98,33 @@ Closed:
 
 Open (the misses stand in `signoff/pending` with their figures and causes):
 
-- Clock insertion and skew (check-clocks on r22's extraction): clk latest 440.3 ps at SS against 350, skew 269.5 ps at SS and 222.0 ps at FF against 80, in every mode (r20: 440.0, 269.2 and 223.9 ps). In the flow's global
+- Hold (signoff, r23): -9.3 ps at FF in every mode, 7 endpoints (-21.5 ps in all).
+  `u_blender.mixed_b[2][4]/D` (-9.3 ps) and `u_half_buffer.g_macro[7].word_x[158]/SI`
+  (-7.3 ps) have hold buffers from the ECO's FF pass, which timed them on global-route
+  estimates heavier than the routed nets: on the first, 9.8 and 7.5 fF against 6.2 and
+  4.5 fF routed, so the pass read +4.8 ps where the route gives -9.3 ps. The five others
+  (-1.5 to 0.0 ps) are scan inputs of registers in the macro channels whose drivers (hold cells
+  of the flow before the ECO) lie in the channels too, so no hold cell can go between them.
+  The next step is a hold pass on the routed database after the ECO's route, for the few
+  endpoints that the estimates hid.
+- Hold cells in the macro channels: the plan keeps hold cells out of the channels, but the
+  hold repairs of the tree stage and of global routing place them without the channels
+  blocked, and 552 of r20's 5,855 hold cells lie in channels (counted on r23's route database
+  against the channels as the ECO computes them). The ECO's own hold cells stay out. The fix
+  is the ECO's channel blockages in those two repairs, which changes every stage from the
+  tree on.
+- Clock insertion and skew (check-clocks on r23's extraction): clk latest 440.3 ps at SS against 350, skew 269.5 ps at SS and 222.0 ps at FF against 80, in every mode (r22: the same to 0.1 ps). In the flow's global
   route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
   macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
   `clk_rib_38` and `clk_rib_39` keep 41 to 46 um on M4 and M5; routed alone, the spine net stays
   on M6 and M7 (runs/release_1.0.rst).
 - DR-11: 9 of 19 macros are 15 ps ahead of their launching registers at FF; the half block's
-  eight macros are 12.9 to 122.7 ps behind (the flow's final clock report, r22; r20: 13.6 to
-  122.6 ps).
-- Hold (signoff, r22): -9.3 ps at FF in every mode, 7 endpoints. The worst,
-  `u_blender.mixed_b[2][4]`, is launched from `clk_leaf_160` under `clk_tile_22`, a tile net
-  that the clock pass routed again (it feeds the new copy of `clk_leaf_159`) and that the FF
-  pass timed on its global-route estimate; the six others (-3.4 to -0.8 ps)
-  are scan inputs of registers in the macro channels, which the hold passes leave out because
-  legalization finds no site for their hold cells outside the channel (DPL-0036 in r22's first
-  attempt). Output hold in shift at FF: -1.4 ps at `s_axi_wready` (r20: -4.6 ps with `irq`).
-- Electrical (signoff, r22): 9 clock-gate test enables over 320 ps at SS (worst
-  `clk_icg_24_8/SE`, 431.4 ps), all on `net68813`, which the clock pass routed again after
-  moving `u_half_buffer.g_macro[4].u_gate_x.u_icg` one site; the SS pass saw the net without
-  wires and found no miss on its estimate. The next step is to route the clock pass's nets in
-  detail before the SS pass, or to repair the nets without wires to a tighter slew limit.
-- Clocks (signoff, r22): port skew 73.3 ps at SS, 79.0 ps at TT and 82.6 ps at FF against 47.05 ps at 15 of 461 port registers (`u_blender.pixel_data[10]`), in func and bist, as on r20: the pixel output registers hang on `clk_leaf_220` and `clk_leaf_221` behind the far spine stage, about 45 ps after their neighbours.
-- The ECO touches about 1,590 nets (57 in its clock pass, 10 in its SS pass, 1,501 in its FF
-  pass, 24 in its shift pass), more than the tens to hundreds an ECO should touch. Nine of its
-  stop-checks were seen to fail on planted inputs; the checks for a changed clock net outside
-  the clock pass's list, for new cells of a hold pass in a channel and the leaf split's own
-  stops have not been (runs/eco_check_faults.rst). Its first detailed route stops on DRT-1231
-  at the same scan input in every run and routes clean on the retry, which costs about
-  15 minutes.
+  eight macros are 12.9 to 122.7 ps behind (the flow's final clock report, r23, as r22).
+- The ECO touches about 1,680 nets (65 in its clock pass, 14 in its SS pass, 1,569 in its FF
+  pass, 36 in its shift pass), more than the tens to hundreds an ECO should touch. Eleven of
+  its stop-checks were seen to fail on planted inputs; the checks for a changed clock net
+  outside the clock pass's list, for new cells of a hold pass in a channel, and the leaf
+  split's and the late-port leaf's own stops have not been (runs/eco_check_faults.rst).
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
   is most crowded.
@@ -136,39 +142,39 @@ branches, above the 90% bar, with no exclusion.
 
 ## Targets and results
 
-Figures from RTL commit 5bad727. Routed figures are from run r22 (r20's detailed route
-through the ECO of commit 66fefa4; record run of commit 418429b), by `signoff` on its final
+Figures from RTL commit 5bad727. Routed figures are from run r23 (r20's detailed route
+through the ECO of commit 27800de; record run of commit 21eff4b), by `signoff` on its final
 views (the record run) and by `make own-checks`, unless the row names another source. Timing is at SS, TT and FF with 5% OCV and
 28 ps setup uncertainty, on extracted parasitics and the macros' typical-only views.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, func | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r22 |
-| core clock, bist | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r22 |
-| scan shift | 10 ns | setup met, +515.1 ps at SS (signoff, routed); hold: see hold | r22 |
-| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r22 |
-| hold | 10 ps uncertainty, every corner | +12.3 ps at SS, +8.7 ps at TT, -9.3 ps at FF (7 endpoints) in every mode; output hold -1.4 ps in shift at FF (signoff, routed) | r22 |
-| worst functional path into a macro input | met with the BIST multiplexers in place | +237.6 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +74.9 ps at SS, +5.2 ps at FF | the flow's single-corner view, r22 |
-| port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 73.3 ps at SS against 47.05 ps at 15 of 461 port registers | r22 |
+| core clock, func | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r23 |
+| core clock, bist | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r23 |
+| scan shift | 10 ns | setup met, +514.9 ps at SS (signoff, routed); hold: see hold | r23 |
+| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r23 |
+| hold | 10 ps uncertainty, every corner | +12.3 ps at SS, +8.7 ps at TT, -9.3 ps at FF (7 endpoints) in every mode; output hold met in every mode (shift at FF: +3.4 ps) (signoff, routed) | r23 |
+| worst functional path into a macro input | met with the BIST multiplexers in place | +237.5 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +74.9 ps at SS, +5.2 ps at FF | the flow's single-corner view, r23 |
+| port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 42.3 ps at FF against 47.05 ps, 0 of 461 port registers over | r23 |
 | line time | <= 2,900 cycles | 2,896 | bench, workload run |
 | pixel latency | <= 28 cycles | 26 | bench, workload run |
 | BIST | < 12,000 cycles, pass/fail per macro | 2,568, all 19 pass, every injected fault found | bench, bist run |
-| SLVT share | <= 28% of cells | 12.60% (16,999 of 134,922) on the final netlist, with the ECO's 244 Vt swaps | check-vt, r22 |
+| SLVT share | <= 28% of cells | 12.60% (17,002 of 134,976) on the final netlist, with the ECO's 244 Vt swaps | check-vt, r23 |
 | starting utilization | 54%, 1.6:1 | 54.0%, 393.984 x 246.24 um | r06 synthesis and floorplan |
-| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan and signoff figures, r22 |
-| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r22 |
-| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r22 |
-| clock insertion | <= 350 ps (420 ps axi_clk) | 440.3 ps (282.7 ps) at SS, routed | check-clocks, r22 |
-| clock skew | <= 80 ps, SRAM pins counted | 269.5 ps at SS, 222.0 ps at FF, routed | check-clocks, r22 |
-| clock slew | <= 60 ps at TT | 52.5 ps, none of 22,648 clock pins over | signoff clocks, r22 |
-| macro clock offset (DR-11) | >= 15 ps ahead at FF | 9 of 19 meet it; the half block's macros 12.9 to 122.7 ps behind | the flow's final clock report, r22 |
-| data slew | <= 320 ps | 9 clock-gate test enables over, worst 431.4 ps at SS (r20: none over) | signoff electrical, r22 |
-| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass; no V1 pair under 23 nm over the whole die (check-v1) | r22 |
-| static IR drop | <= 3% per rail | 0.91% on VDD, 0.85% on VSS (static, ideal supplies on the M9 pins) | signoff ir, r22 |
-| power | | 129.0 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.4 mW, leakage 2.9 mW) | signoff power, r22 |
-| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,619 at DIRECTIONS 4 (closed) | signoff size, r22 |
-| coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage, r22 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; survivors 22, 96, 102 and 107 change no port (design review) | signoff mutants, r22 |
+| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan and signoff figures, r23 |
+| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r23 |
+| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r23 |
+| clock insertion | <= 350 ps (420 ps axi_clk) | 440.3 ps (283.0 ps) at SS, routed | check-clocks, r23 |
+| clock skew | <= 80 ps, SRAM pins counted | 269.5 ps at SS, 222.0 ps at FF, routed | check-clocks, r23 |
+| clock slew | <= 60 ps at TT | 52.5 ps, none of 22,648 clock pins over | signoff clocks, r23 |
+| macro clock offset (DR-11) | >= 15 ps ahead at FF | 9 of 19 meet it; the half block's macros 12.9 to 122.7 ps behind | the flow's final clock report, r23 |
+| data slew | <= 320 ps | none over, worst 319.6 ps at SS (r22: 9 over, up to 431.4 ps) | signoff electrical, r23 |
+| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass; no V1 pair under 23 nm over the whole die (check-v1) | r23 |
+| static IR drop | <= 3% per rail | 0.91% on VDD, 0.85% on VSS (static, ideal supplies on the M9 pins) | signoff ir, r23 |
+| power | | 129.1 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.5 mW, leakage 2.9 mW) | signoff power, r23 |
+| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,619 at DIRECTIONS 4 (closed) | signoff size, r23 |
+| coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage, r23 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; survivors 22, 96, 102 and 107 change no port (design review) | signoff mutants, r23 |
 
 ## Test command
 
@@ -182,17 +188,19 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF and
 `signoff run --early` on the placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of 356f0e1 with an empty HOME ran
-it green in 19 minutes. The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; a clean clone of 21eff4b with an empty HOME ran
+it green in 20 minutes. The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree, global and detailed routing, the post-route ECO stage
 (`flow/eco.mk`: a clock pass that swaps cells on near-critical paths to SLVT on the routed
-parasitics, splits the clock leaves over the slew target and moves clock gates off a V1
-spacing conflict; slew and setup at SS; hold at FF outside the macro channels, in rounds; hold
-in shift mode; incremental and detailed routes of the changed nets) and extraction to the GDS. `make signoff` rebuilds
+parasitics, splits the clock leaves over the slew target, gives late registers at ports a leaf
+on an earlier tile net and moves clock gates off a V1 spacing conflict; a detailed route and
+extraction of that pass's database for the later passes' parasitics; slew and setup at SS;
+hold at FF outside the macro channels, in rounds; hold in shift mode; incremental and
+detailed routes of the changed nets) and extraction to the GDS. `make signoff` rebuilds
 everything and runs every check of `signoff` and the project's own checks on the final views
-(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r22; a stage repeats exactly at a fixed thread
-count, and r20 rebuilt r16's detailed route byte for byte from a clean checkout, so r22, which
-takes that route through the ECO of 66fefa4, is what a clean checkout of it builds;
+(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r23; a stage repeats exactly at a fixed thread
+count, and r20 rebuilt r16's detailed route byte for byte from a clean checkout, so r23, which
+takes that route through the ECO of 27800de, is what a clean checkout of it builds;
 `SIGNOFF_ARGS=--record` makes it the record run, and `SIGNOFF_JOBS` sets its cores).
 `make checks` runs the project's own checks, `make check-v1 V1_INPUT=<def>` judges the corner
 spacing of every V1 cut of a routed DEF over the whole die (sign-off's deck draws a sample of
@@ -208,7 +216,7 @@ minutes at `-j2`); `make pins-doc HANDOFF_RUN=<run>` renews `doc/pins.rst` from 
 Each of the project's own checks has a `[[fault]]` entry in `signoff/nyons_fvu.toml`, which
 plants a bad input in a copy of the project and its build and names the message the check must
 fail with. `signoff run signoff/nyons_fvu.toml --only faults -j 3` runs the eight entries on
-the build's synthesized netlist and placed database in about 8 minutes (481 s in r22's
+the build's synthesized netlist and placed database in about 7 minutes (400 s in r23's
 record run), most of it in the two scan shift simulations, and they are left out of
 `make ci`. Because check-clocks misses its limits on the routed block, its fault is planted in
 a small stand-in clock tree (`tests/faults/clock_tree.v`) that meets them; check-v1's is
