@@ -17,11 +17,11 @@ include flow/timing_view.mk
 ECO_SCRIPTS = $(addprefix flow/,corner_libs.tcl clock_report.tcl eco_extract.tcl eco.tcl corners.tcl eco_route.tcl spef_nets.py)
 ECO = $(OUT)/eco
 
-.PHONY: eco eco-route
+.PHONY: eco eco-route eco-hold
 eco: $(FLOW_REPORTS)/eco_view/timing_view.txt
 
-$(FLOW_REPORTS)/eco_view/timing_view.txt: $(OUT)/route_eco.odb flow/timing_view.tcl flow/corner_libs.tcl
-	@$(call timing_view,$(OUT)/route_eco.odb,$(OUT)/route_eco.spef,$(FLOW_REPORTS)/eco_view)
+$(FLOW_REPORTS)/eco_view/timing_view.txt: $(OUT)/route_hold.odb flow/timing_view.tcl flow/corner_libs.tcl
+	@$(call timing_view,$(OUT)/route_hold.odb,$(OUT)/route_hold.spef,$(FLOW_REPORTS)/eco_view)
 
 $(OUT)/route_eco.odb: eco-route
 eco-route: route
@@ -71,3 +71,27 @@ eco_route = nets="$(ECO_ROUTE_NETS)"; routed=0; \
     nets="$$nets $$(cat $(FLOW_REPORTS)/eco_route_retry.txt)"; \
   done; \
   [ $$routed = 1 ] || { echo "eco_route: DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
+
+# POST-ROUTE HOLD PASS
+# On the ECO's routed database and extraction (flow/eco_hold.tcl): an SS session lists the
+# endpoints near a setup miss, and an FF session swaps the hold buffers of the endpoints near
+# a hold miss for delay cells, timed on the routed parasitics. The swapped cells' nets are then
+# routed in detail and extracted. With no swap, the ECO's database and extraction go on as
+# they are.
+ECO_HOLD_SCRIPTS = $(addprefix flow/,corner_libs.tcl clock_report.tcl eco_hold.tcl corners.tcl eco_route.tcl)
+$(OUT)/route_hold.odb: eco-hold
+eco-hold: eco-route
+	$(call stage,eco_hold,$(OUT)/route_eco.odb $(OUT)/route_eco.spef $(ECO_HOLD_SCRIPTS) flow/config.mk $(SDC_FILE),\
+	  mkdir -p $(ECO) && \
+	  echo "  eco hold SS" && ECO_CORNER=SS ECO_SPEF=$(OUT)/route_eco.spef $(call run_eco_hold,eco_hold_SS) && \
+	  echo "  eco hold FF" && ECO_CORNER=FF ECO_SPEF=$(OUT)/route_eco.spef $(call run_eco_hold,eco_hold_FF) && \
+	  if [ -s $(ECO)/hold_swaps.txt ]; then \
+	    $(call eco_route,$(ECO)/eco_hold.odb,$(OUT)/route_hold.odb,eco_hold_route,); \
+	  else \
+	    cp $(OUT)/route_eco.odb $(OUT)/route_hold.odb && cp $(OUT)/route_eco.spef $(OUT)/route_hold.spef; \
+	  fi,\
+	  $(OUT)/route_hold.odb)
+
+# $(1) log
+run_eco_hold = FLOW_INPUT=$(OUT)/route_eco.odb FLOW_OUTPUT=$(ECO)/eco_hold.odb $(OPENROAD) flow/eco_hold.tcl \
+  > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }

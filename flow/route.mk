@@ -32,11 +32,12 @@ FINAL_LYT = $(OUT)/final/klayout.lyt
 FINAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# The final stage takes the routed database after the post-route ECO (flow/eco.mk).
-final: eco-route
-	$(call stage,final,$(OUT)/route_eco.odb $(FINAL_SCRIPTS) flow/config.mk $(SDC_FILE),\
+# The final stage takes the routed database after the post-route ECO and its hold pass
+# (flow/eco.mk).
+final: eco-hold
+	$(call stage,final,$(OUT)/route_hold.odb $(FINAL_SCRIPTS) flow/config.mk $(SDC_FILE),\
 	  mkdir -p $(OUT)/final && \
-	  $(call run_step,finish,$(OUT)/route_eco.odb,$(OUT)/final/6_final.odb) && \
+	  $(call run_step,finish,$(OUT)/route_hold.odb,$(OUT)/final/6_final.odb) && \
 	  cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(OUT)/final/tech.lef && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(FINAL_LYT) --reference-dir $(OUT)/final --lef-files $(OUT)/final/tech.lef \

@@ -1,0 +1,335 @@
+# POST-ROUTE HOLD PASS
+# After the ECO's last detailed route, on its routed database and extraction, one corner a
+# session. The ECO's hold passes time their new cells on global-route estimates, which lie
+# heavier than the routed nets: in r23 the FF pass saw +4.8 ps at u_blender.mixed_b[2][4]/D,
+# where the routed view gave -9.3 ps (9.8 and 7.5 fF estimated on the two nets of its hold
+# buffer, 6.2 and 4.5 fF routed). This pass therefore adds no cell and times on the routed
+# parasitics only: an endpoint that is within hold_threshold of a miss at FF has its nearest
+# hold buffer (a BUFx2 that an earlier repair put on the path, driving that path alone) swapped
+# by odb for the kit's delay cell of the same or the next footprint, HB2xp67, HB3xp67 or
+# HB4xp67 (RVT), whichever is the first to bring the endpoint to hold_target. In r23 all seven
+# endpoints that missed hold at FF had such a buffer, five of them in a macro channel, whose
+# drivers are hold cells there. A swap in a channel keeps the buffer's footprint (HB2xp67,
+# 0.27 um like BUFx2), so that the cell stays where it is and no cell grows in a channel. The
+# platform's dont-use list bars the HB cells from the resizer's own choice; here they are
+# chosen by slack, one cell an endpoint.
+#   ECO_CORNER SS: writes the endpoints within setup_guard of a setup miss at SS, which the FF
+#                  session leaves alone (it sees no slow setup).
+#   ECO_CORNER FF: makes the swaps, legalizes the grown cells and global-routes their nets;
+#                  writes FLOW_OUTPUT and hold_swaps.txt beside it (one line a swap), empty
+#                  when nothing was swapped.
+suppress_message STA 1212
+set corner $::env(ECO_CORNER)
+if {$corner ni {SS FF}} {
+  error "ECO_CORNER $corner is not one of SS, FF"
+}
+set reports $::env(FLOW_REPORTS)
+set work [file dirname $::env(FLOW_OUTPUT)]
+set guard_file [file join $work hold_setup_guard.txt]
+set swap_file [file join $work hold_swaps.txt]
+set hold_threshold 2.0
+set hold_target 5.0
+set setup_guard 100.0
+
+source flow/corner_libs.tcl
+source flow/clock_report.tcl
+foreach lib [corner_libs $corner [file join $work liberty]] {
+  read_liberty $lib
+}
+read_db $::env(FLOW_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+
+# The flow's mode, as in the ECO's FF pass: it times scan and BIST paths at the core period
+# with the functional ones.
+set spef $::env(ECO_SPEF)
+read_parasitics $spef
+set ::clock_tree_built 1
+unset -nocomplain ::env(SIGNOFF_MODE)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+read_parasitics $spef
+# Every signal net is routed and in the SPEF; a net without a section would be timed without
+# wire, so the pass stops on one.
+set unextracted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unextracted
+  }
+}
+if {$unextracted} {
+  error "$unextracted nets of the input database have no wires"
+}
+report_worst_slack -max
+report_worst_slack -min
+
+proc pin_name {pin} {
+  expr {[$pin is_top_level_port] ? "port [get_full_name $pin]" : "pin [get_full_name $pin]"}
+}
+
+if {$corner eq "SS"} {
+  set out [open $guard_file w]
+  set count 0
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_guard -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $out [pin_name [get_property $path endpoint]]
+    incr count
+  }
+  close $out
+  puts "setup guard: $count endpoints within $setup_guard ps of a setup miss at SS"
+  exit
+}
+
+# MACRO CHANNELS, as in the ECO's passes
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set channels {}
+foreach left $macros {
+  if {[$left getOrient] ne "MY"} {
+    continue
+  }
+  set left_box [$left getBBox]
+  foreach right $macros {
+    set right_box [$right getBBox]
+    if {[$right getOrient] ne "R0" || [$right_box xMin] <= [$left_box xMax]
+        || [$right_box xMin] - [$left_box xMax] > 30 * $dbu} {
+      continue
+    }
+    set bottom [expr {max([$left_box yMin], [$right_box yMin])}]
+    set top [expr {min([$left_box yMax], [$right_box yMax])}]
+    if {$top - $bottom > 10 * $dbu} {
+      lappend channels [list [$left_box xMax] $bottom [$right_box xMin] $top]
+    }
+  }
+}
+if {![llength $channels]} {
+  error "no macro channels found"
+}
+proc in_channel {box} {
+  global channels
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ENDPOINTS LEFT ALONE
+# The capture flip-flops' data and scan-enable pins (their read data take no cell, DR-12), and
+# the endpoints of the setup guard.
+set excluded {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          foreach capture_pin [[$load getInst] getITerms] {
+            if {[[$capture_pin getMTerm] getName] in {D SE}} {
+              dict set excluded [pin_name [db_to_sta $capture_pin]] 1
+            }
+          }
+        }
+      }
+    }
+  }
+}
+if {![file exists $guard_file]} {
+  error "no setup guard from the SS session: $guard_file"
+}
+set in [open $guard_file]
+set guarded 0
+while {[gets $in line] >= 0} {
+  dict set excluded $line 1
+  incr guarded
+}
+close $in
+puts "left alone: [dict size $excluded] endpoints ($guarded of the setup guard)"
+
+# SWAPS
+proc endpoint_slack {pin} {
+  get_property [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0] slack
+}
+# The hold buffers on an endpoint's worst hold path, nearest the endpoint first: cells that
+# repair_timing -hold (hold<number>) or the ECO's channel step (channel_hold<number>) made,
+# BUFx2 of any Vt, whose output net has this one load.
+proc hold_buffers {path} {
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {[regexp {^(hold[0-9]+|channel_hold[0-9]*)$} [$inst getName]]
+        && [string match BUFx2_ASAP7_75t_* [[$inst getMaster] getName]]
+        && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      set buffers [linsert $buffers 0 $inst]
+    }
+  }
+  return $buffers
+}
+set db [ord::get_db]
+set wide_masters {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set channel_masters {HB2xp67_ASAP7_75t_R}
+foreach name [concat $wide_masters BUFx2_ASAP7_75t_R] {
+  if {[$db findMaster $name] eq "NULL"} {
+    error "the libraries hold no $name"
+  }
+}
+if {[[$db findMaster HB2xp67_ASAP7_75t_R] getWidth] != [[$db findMaster BUFx2_ASAP7_75t_R] getWidth]} {
+  error "HB2xp67 and BUFx2 differ in width"
+}
+
+# The endpoints and their hold buffers are read before the first swap: a swap brings the
+# timer up to date, and the paths found before it are then gone (a crash in
+# sta::Path::vertex in the first run of this pass).
+set candidates {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_threshold -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[$pin is_top_level_port] || [dict exists $excluded [pin_name $pin]]} {
+    continue
+  }
+  lappend candidates [list $pin [get_property $path slack] [hold_buffers $path]]
+}
+global_route -start_incremental
+set swaps {}
+set swapped {}
+set left {}
+foreach candidate $candidates {
+  lassign $candidate pin before buffers
+  set slack [endpoint_slack $pin]
+  foreach inst $buffers {
+    if {[dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    set original [$inst getMaster]
+    set masters [expr {[in_channel [$inst getBBox]] ? $channel_masters : $wide_masters}]
+    set best_slack $slack
+    set best $original
+    foreach master_name $masters {
+      $inst swapMaster [$db findMaster $master_name]
+      set trial [endpoint_slack $pin]
+      if {$trial > $best_slack} {
+        set best_slack $trial
+        set best [$db findMaster $master_name]
+      }
+      if {$trial >= $hold_target} {
+        break
+      }
+    }
+    $inst swapMaster $best
+    if {$best ne $original} {
+      dict set swapped [$inst getName] 1
+      lappend swaps [list [$inst getName] [$original getName] [$best getName] [in_channel [$inst getBBox]] \
+        [get_full_name $pin] [format %.2f $before] [format %.2f $best_slack]]
+      puts [format "hold swap: %s %s -> %s at %s, %.2f -> %.2f ps" [$inst getName] [$original getName] \
+        [$best getName] [get_full_name $pin] $before $best_slack]
+      set slack $best_slack
+    }
+    if {$slack >= $hold_target} {
+      break
+    }
+  }
+  if {$slack < $hold_target} {
+    lappend left [list [get_full_name $pin] [format %.2f $before] [format %.2f $slack]]
+    puts [format "hold endpoint left at %.2f ps (from %.2f): %s" $slack $before [get_full_name $pin]]
+  }
+}
+
+# LEGALIZATION
+# Only the grown cells move, outside the channels: every other cell is locked, and hard
+# blockages cover the channels. A swap in a channel keeps its width and is not moved.
+set grown {}
+foreach swap $swaps {
+  set inst [$block findInst [lindex $swap 0]]
+  if {[[$db findMaster [lindex $swap 2]] getWidth] != [[$db findMaster [lindex $swap 1]] getWidth]} {
+    if {[lindex $swap 3]} {
+      error "[lindex $swap 0] in a macro channel was swapped to a wider cell"
+    }
+    lappend grown $inst
+  }
+}
+if {[llength $grown]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $grown} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set blockages {}
+  foreach channel $channels {
+    lappend blockages [odb::dbBlockage_create $block {*}$channel]
+  }
+  detailed_placement -max_displacement {20 20}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  check_placement -verbose
+}
+
+# WIRES
+# The nets of each swapped cell lose their wires and are global-routed again; the router
+# then routes them in detail (flow/eco_route.tcl).
+set nets 0
+foreach swap $swaps {
+  set inst [$block findInst [lindex $swap 0]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr nets
+    }
+  }
+}
+set congestion $reports/eco_hold_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  error "the hold pass left global-route overflow, see $congestion"
+}
+
+# REPORT
+set channel_swaps 0
+foreach swap $swaps {
+  incr channel_swaps [lindex $swap 3]
+}
+set out [open $swap_file w]
+foreach swap $swaps {
+  puts $out $swap
+}
+close $out
+set out [open $reports/eco_hold.txt w]
+puts $out "eco hold: [llength $candidates] endpoints within $hold_threshold ps of a hold miss at FF (routed parasitics), [llength $swaps] hold buffers swapped ($channel_swaps in macro channels, same width; [llength $grown] grown and legalized outside them), $nets nets routed again"
+foreach swap $swaps {
+  puts $out "eco hold: swap $swap"
+}
+puts $out "eco hold: [llength $left] endpoints below $hold_target ps after the swaps"
+foreach endpoint $left {
+  puts $out "eco hold: left $endpoint"
+}
+close $out
+puts [exec cat $reports/eco_hold.txt]
+report_worst_slack -min
+write_db $::env(FLOW_OUTPUT)
