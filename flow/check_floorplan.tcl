@@ -140,7 +140,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # SCAN CHAINS
-# Scan inputs and ports reached from a net through buffers only
+# Scan inputs and ports reached from a net through buffers only: the kit's BUFx cells and its
+# HB delay cells, which the post-route hold pass puts on scan connections in place of BUFx2
+# hold buffers (r24: traced through BUFx only, the check lost 3,580 flip-flops behind 15
+# such cells)
 proc downstream {net} {
   set found {}
   set queue [list $net]
@@ -160,7 +163,7 @@ proc downstream {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {$pin eq "A" && [string match BUFx* [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [regexp {^(BUFx|HB[0-9]xp)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
