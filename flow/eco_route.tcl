@@ -8,11 +8,14 @@ set passes $::env(ECO_ROUTE_PASSES)
 # NETS NAMED BY AN EARLIER DRT-1231
 # ECO_REROUTE_NETS lists nets that stopped an earlier route of the same database, so that the
 # run does not meet them again.
+# (The loop's variable is net_name: as name, from 27800de to 4892420, it took the route's
+# name, and each route of r23 and r24 wrote its marker and antenna reports as
+# _003297__drc.rpt and _003297__antennas.txt, the later over the earlier.)
 if {[info exists ::env(ECO_REROUTE_NETS)]} {
-  foreach name $::env(ECO_REROUTE_NETS) {
-    set net [$block findNet $name]
+  foreach net_name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $net_name]
     if {$net eq "NULL"} {
-      error "ECO_REROUTE_NETS names $name, which the database does not hold"
+      error "ECO_REROUTE_NETS names $net_name, which the database does not hold"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
