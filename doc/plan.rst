@@ -475,6 +475,14 @@ then a choice of row) and in about 22,600 flip-flops that carry the windows, the
 and the positions down the pipeline. The limit on cells (224,000) is a ceiling on growth at twice
 the corrected plan.
 
+Hold buffers are BUFx2 cells (RVT) of the resizer's repairs (6,655 on r24's final netlist); the
+platform's dont-use list bars the fractional-drive cells, the kit's HB delay cells among them,
+from it. After the last detailed route, the post-route hold pass swaps a hold buffer that
+drives one path alone for HB2xp67, HB3xp67 or HB4xp67 (RVT) where its endpoint is within 2 ps
+of a hold miss at FF on the routed parasitics; in a macro channel only HB2xp67, which has
+BUFx2's width, so that no cell in a channel moves or grows (run r24: 15 swaps, 9 of them in
+channels).
+
 Scan
 ----
 

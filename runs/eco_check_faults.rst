@@ -56,6 +56,38 @@ stops (an empty group, a copy that cannot be created, a cell orientation other t
 MY or R180) and the late-port leaf's stop on a copy that cannot be created. Each needs a pass
 on a planted database (about four minutes at full size), and none was run.
 
+The post-route hold pass (flow/eco_hold.tcl, 4892420) was run on planted inputs in r24's
+session, by hand at two threads, on r23's databases and extraction; each run ended with exit
+code 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - planted input
+     - message
+   * - corner
+     - ``ECO_CORNER=TT``
+     - ``ECO_CORNER TT is not one of SS, FF``
+   * - global routes
+     - r23's placed database
+     - ``the database holds no global routes``
+   * - setup guard of the SS session
+     - the FF session in a folder without ``hold_setup_guard.txt``
+     - ``no setup guard from the SS session: .../hold_setup_guard.txt``
+   * - nets without wires
+     - r23's shift-pass database (its changed nets unrouted) with the ECO's extraction
+     - ``1683 nets of the input database have no wires``
+
+flow/eco_route.tcl's check of the nets to reroute, after its loop variable was renamed
+(4d785b3), on r24's hold-pass database with ``ECO_REROUTE_NETS="_003297_ no_such_net"``:
+``ECO_REROUTE_NETS names no_such_net, which the database does not hold`` (exit code 1).
+
+Not yet seen to fail in the hold pass: its stops on no macro channel, on HB2xp67 and BUFx2 of
+different widths, on a library without one of the four masters, on a wider cell swapped in a
+channel, and on global-route overflow. None of them can be planted without editing the
+script or the kit's files, and none was run.
+
 The project's check of V1 corner spacing (flow/check_v1.py, make check-v1) was run on
 planted inputs as well; each run ended with exit code 1:
 
