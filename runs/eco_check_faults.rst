@@ -50,11 +50,31 @@ The last two were run in r23's session (the first with the flow of 676ec46, the 
 flow/spef_nets.py of 41f4f37); each ended with exit code 1. On the same list taken from r22's
 final extraction, where those nets are routed, flow/spef_nets.py wrote all 49 sections.
 
+In r24's session three more stops of the clock pass were seen to fail, each in a clock pass
+(flow/eco.tcl of 27800de, by hand at two threads, with r23's extraction of r20's route) on a
+copy of r20's routed database planted by an odb script; each ended with exit code 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - planted input
+     - message
+   * - clock leaf split, a copy that cannot be created
+     - an instance named ``clk_leaf_10_split_buffer`` already in the database
+     - ``clock leaf split of clk_leaf_10: cannot create clk_leaf_10_split_buffer``
+   * - late-port leaf, a copy that cannot be created
+     - an instance named ``clk_leaf_221_port_buffer`` already in the database
+     - ``late port registers: cannot create clk_leaf_221_port_buffer``
+   * - V1 corner spacing, cell orientation
+     - ``clk_icg_31_11`` turned to R90
+     - ``clk_icg_31_11 has orientation R90``
+
 Not yet seen to fail: eco.tcl's checks that no clock net outside the clock pass's list was
-changed, that no new cell of a hold pass lies in a macro channel, the clock leaf split's
-stops (an empty group, a copy that cannot be created, a cell orientation other than R0, MX,
-MY or R180) and the late-port leaf's stop on a copy that cannot be created. Each needs a pass
-on a planted database (about four minutes at full size), and none was run.
+changed and that no new cell of a hold pass lies in a macro channel, and the clock leaf
+split's stop on an empty group. The input of none of them can be planted: the passes make
+every clock net dont_touch and block the channels themselves, and the split's groups come from
+the pins' own positions. Each would need an edited copy of the script, and none was run.
 
 The post-route hold pass (flow/eco_hold.tcl, 4892420) was run on planted inputs in r24's
 session, by hand at two threads, on r23's databases and extraction; each run ended with exit
