@@ -25,7 +25,7 @@ test or run exists and passes.
      - high
      - ``axi_phase`` from the SoC, registered, enables the divider's clock gate, so
        ``axi_clk`` keeps the SoC's phase and runs during reset.
-     - bench: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r23 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings, with no setup miss in either mode (r20: three setup misses, on half-window registers of clk); single-corner view of r12 equal to sign-off
+     - bench: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r24 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings, with no setup miss in either mode (r20: three setup misses, on half-window registers of clk); single-corner view of r12 equal to sign-off
    * - DR-2
      - ``rst_n`` falling mid-cycle with valid and ready high let the DMA retire a beat that the
        reset then dropped, and AXI outputs fell at any point of the cycle.
@@ -146,7 +146,7 @@ test or run exists and passes.
        ICGx8DC with at most about 40 fF, which switch faster than an ICGx4 at 25 fF, and
        spine repeaters are at most 130 um apart. After routing, the ECO's clock pass splits
        every leaf whose pins see more than 55 ps at SS (16 leaves on r20's route).
-     - sign-off clocks (clock slew at TT at register clock pins) on r23: 52.5 ps at worst, no
+     - sign-off clocks (clock slew at TT at register clock pins) on r24: 52.5 ps at worst, no
        pin over 60 ps (r20, before the split: 103.8 ps at 155 of 22,648 pins, on leaf nets of
        up to 2.5 mm routed on the signal layers); leaf slews at SS on the tree estimate at most
        47.8 ps (leaves) and 40.0 ps (copies), r13h
@@ -209,7 +209,7 @@ test or run exists and passes.
      - medium
      - Clock slew is held by sign-off's clocks check at TT (60 ps at register clock pins); the
        constraints set no clock-path transition limit.
-     - sign-off clocks on r23: 52.5 ps, met (r20: 103.8 ps, a miss)
+     - sign-off clocks on r24: 52.5 ps, met (r20: 103.8 ps, a miss)
    * - CR-8
      - The plan routes signals on M2 to M7, while the requirements allow M1 to M7.
      - low
@@ -223,7 +223,7 @@ test or run exists and passes.
      - No change: the output registers sit at the east edge with no logic after them; the
        port budget is judged by sign-off.
      - sign-off sdc (32 of 32) and slack on r20: no miss at the pixel outputs; sign-off
-       clocks on r23: port skew at most 42.3 ps against 47.05 ps, after the ECO's clock
+       clocks on r24: port skew at most 42.3 ps against 47.05 ps, after the ECO's clock
        pass moved fourteen pixel output registers of the far ribs and ``u_blender.pixel_de``
        to leaves on earlier tile nets (r22: 82.6 ps at FF, 15 registers over)
    * - R2-1

@@ -265,6 +265,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - router 0 markers; signoff drc: 0; check-v1 passes
      - 21,078
      - r23_eco_clock_route.rst, r23_routed.png, r23_excerpts.txt
+   * - r24
+     - 5bad727
+     - post-route hold pass on r23's ECO route: 15 hold buffers swapped for HB2xp67 on routed parasitics, 31 nets routed again (4892420); record run of signoff: SIGNOFF PASS, 29 pass
+     - +16.6 (SS, signoff)
+     - 0
+     - +16.6
+     - +0.6 (FF, signoff); +12.3 SS, +8.7 TT
+     - as r20
+     - router 0 markers; signoff drc: 0; check-v1 passes
+     - 21,078
+     - r24_hold_pass.rst, r24_routed.png, r24_excerpts.txt
    * - r17a to r17e
      - 5bad727
      - tree stage on r16's placement, trials of the wire-balanced tree (trunk and H-tree)

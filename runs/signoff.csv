@@ -9,11 +9,11 @@ nyons_fvu,core_area_um2,97014.6
 nyons_fvu,die_area_um2,99799.1
 nyons_fvu,excepted_endpoints,12
 nyons_fvu,exceptions,8
-nyons_fvu,hold_slack_ns,-0.009262
+nyons_fvu,hold_slack_ns,0.00063
 nyons_fvu,max_delays_ns,0.941
 nyons_fvu,period_ns,0.941
 nyons_fvu,power_mw,129.117
-nyons_fvu,setup_slack_ns,0.016553
+nyons_fvu,setup_slack_ns,0.016555
 nyons_fvu,synth_cells,111619
 nyons_fvu,timed_endpoints,147793
 nyons_fvu,wire_length_um,1.40323e+06

@@ -8,7 +8,7 @@ feathered seams, one 30-bit pixel per cycle of the 1.0625 GHz core clock. It is 
 block with 19 SRAM macros, memory BIST and full scan, configured over AXI4-Lite at half the core
 clock.
 
-![Routed block, run r23](runs/r23_routed.png)
+![Routed block, run r24](runs/r24_routed.png)
 
 The specification is in `doc/`: the plan (function, pipeline, memories, clocks, floorplan),
 the interface note (ports, registers, frame timing, reset, ordering rules) and the design
@@ -17,67 +17,74 @@ receives the block.
 
 ## Status
 
-The block is not signed off. The latest run is r23 (runs/r23_eco_clock_route.rst): r20's
-detailed route taken again through the ECO stage of commit 27800de, and the record run of
-`signoff` on it from a checkout of 21eff4b. It ends SIGNOFF OPEN (28 checks pass, and the one open check, slack, has every failing item on the pending list), and its misses stand in
-`signoff/pending` with their figures and causes. Release 1.0 is commit 0cb10d7, built as run
-r20 from a clean checkout (runs/release_1.0.rst); it stays the released version, and its
-hand-off views and notes are r20's. The RTL is complete at full size and frozen (see RTL
+`signoff` signs the block off on run r24 (runs/r24_hold_pass.rst): its record run ends SIGNOFF
+PASS, with 29 checks passing and 5 that have nothing to judge. r24 is r23's ECO route
+(r20's detailed route through the ECO of commit 27800de) taken through the post-route hold
+pass of commit 4892420 and the final stage; the record run was made from a checkout of a673a81.
+Two clock targets of the requirements are still missed, and they are judged by the project's
+own checks, not by `signoff`: clock insertion and skew (check-clocks) and DR-11's macro clock
+lead. Each had three tree designs, and each stands in `signoff/pending` with its best figure
+and cause. The macro channels also still hold 552 hold cells, which goes against the plan.
+Release 1.0 is commit 0cb10d7, built as run r20 from a clean checkout
+(runs/release_1.0.rst). It stays the released version, and its hand-off views and notes are
+r20's. r24 has not been rebuilt from a clean checkout or released. Its hand-off views were made
+and read back in its build folder. The RTL is complete at full size and frozen (see RTL
 freeze).
 
-Against r22, r23 closes the electrical check (nine test enables over 320 ps to none) and the
-clocks check (port skew 82.6 ps to 42.3 ps against 47.05 ps), and the output hold miss of
-shift mode. Its ECO stage now routes the clock pass's database in detail and extracts it, so
-that the passes after the clock pass time the changed tree on routed parasitics, and the clock
-pass gives the registers at ports that hang on the late far ribs a leaf on an earlier tile net.
-Hold at FF still misses by 9.3 ps at 7 endpoints: two whose hold buffers the FF pass timed on
-global-route estimates heavier than the routed nets, and five scan inputs in the macro
-channels whose drivers lie in the channels. The clock still misses its insertion and skew
-limits: the global router takes the far spine stage and three far ribs partly onto M4 and M5
-around the crowded M6 over the half macros (runs/release_1.0.rst, section What limits the
-clock).
+r24 closes r23's one open check, slack. Hold at FF went from -9.3 ps at 7 endpoints to
++0.6 ps. The cause was that the ECO's FF pass timed its new hold buffers on global-route
+estimates of their short nets, which are heavier than the routed nets. The post-route hold
+pass therefore adds no cell. It times on the routed extraction, and at each endpoint within
+2 ps of a hold miss at FF it swaps the hold buffer on the path for the kit's HB2xp67 delay
+cell, which has the same width. In r24 that was 15 buffers, 9 of them in macro channels,
+where the cells stay in place. Within 1.3 ps, the pass's slack agreed with the routed view
+after the route.
 
 Closed:
 
 - RTL of every unit at full size, DIRECTIONS 4, all 19 macros with the plan's instance names.
 - Self-checking testbench with a bit-exact reference model: twelve runs, every output cycle
   compared, DR-1 to DR-9 and R2-1 to R2-5 covered (see the design review table).
-- Sign-off on r23 (record run): lock, size, structure, design, equiv, bench, coverage, gatesim (24 of 24), rtl, mutants, crossings, drc, macros, placement, power, lvs, grid, ir,
-  parasitics, electrical, corners, exceptions, constrained, clocks, sdc, routing, goals and
-  faults (8 of 8) pass. antenna is N/A because the kit's technology LEF has no
-  antenna rules, rebuilt and frozen because nothing is listed, and levels because there is no
-  hardened block.
-- Setup in func and bist at SS (signoff, r23): +16.6 ps in both modes (r20: -6.3 ps at 3
+- Sign-off on r24 (record run, SIGNOFF PASS): lock, size, structure, design, equiv, bench,
+  coverage, gatesim (24 of 24), rtl, mutants, crossings, drc, macros, placement, power, lvs,
+  grid, ir, parasitics, electrical, slack (54 of 54), corners, exceptions, constrained, clocks,
+  sdc, routing, goals and faults (8 of 8) pass. antenna is N/A because the kit's technology
+  LEF has no antenna rules. rebuilt and frozen are N/A because nothing is listed, levels
+  because there is no hardened block, and record because the run writes the figures to
+  runs/signoff.csv.
+- Hold (signoff, r24): +12.3 ps at SS, +8.7 ps at TT and +0.6 ps at FF in every mode
+  (`half_line[5].u_sram.rdata[8]/SI`, a scan input without a hold buffer of its own). Output
+  hold is met in every mode (shift at FF: +3.4 ps). r23 had -9.3 ps at FF at 7 endpoints.
+- Setup in func and bist at SS (signoff, r24): +16.6 ps in both modes (r20: -6.3 ps at 3
   endpoints); +129.9 ps at TT and +188.4 ps at FF. The path of r20's miss,
   `u_half_buffer.window[179]`, gained from 244 Vt swaps that the ECO's clock pass makes by odb
   on the routed parasitics; repair_timing's own swaps had timed their nets on global-route
   estimates, about 27 ps short of the routed figure (runs/r21_eco_clock_pass.rst).
-- Electrical (signoff, r23): no pin over 320 ps in any mode or corner, worst 319.6 ps at SS
+- Electrical (signoff, r24): no pin over 320 ps in any mode or corner, worst 319.6 ps at SS
   (r22: nine clock-gate test enables on `net68813`, up to 431.4 ps). The SS pass now reads
   that net, which the clock pass routes again, on routed parasitics and repairs it.
-- Clocks (signoff, r23): port skew 42.3 ps at worst (FF; 37.6 ps at SS, 40.7 ps at TT) against 47.05 ps (r22: 82.6 ps at FF,
+- Clocks (signoff, r24): port skew 42.3 ps at worst (FF; 37.6 ps at SS, 40.7 ps at TT) against 47.05 ps (r22: 82.6 ps at FF,
   15 of 461 registers over), and clock slew at TT 52.5 ps at worst, no register clock pin over
   60 ps (r20: 103.8 ps at 155 pins). The clock pass moved fourteen pixel output registers of
   the far ribs and `u_blender.pixel_de` to three new leaves on earlier tile nets.
-- Output hold in shift at FF (signoff, r23): met (r22: -1.4 ps at `s_axi_wready`).
-- DRC (signoff, r23): no marker in the windows that the deck drew; the project's check of V1
+- DRC (signoff, r24): no marker in the windows that the deck drew. The project's check of V1
   corner spacing over the whole die (`make check-v1`, flow/check_v1.py) finds no pair closer
-  than 23 nm among 420,290 routed V1 cuts of r23's final DEF (r20: two, one of them the
+  than 23 nm among the 420,290 routed V1 cuts of r24's final DEF (r20: two, one of them the
   deck's marker).
-- Hold at SS in every mode (signoff, r23): +12.3 ps, and +8.7 ps at TT.
-- The project's checks on r23's final views (`make own-checks`): scan shift through all
+- The project's checks on r24's final views (the targets of `make own-checks`, run beside the record run): scan shift through all
   24 chains (943 to 944 flip-flops, 1,144 bits each), four-state reset run, 3,360 of 3,360
   read-data pins straight to their capture registers (DR-12), SLVT 12.60% of 134,976 cells,
   outline, pins, keep-outs and chains as planned (utilization 59.9%), and no V1 pair closer
   than 23 nm over the die (check-v1): all pass; check-clocks fails (below).
-- axi_clk insertion within 420 ps at SS (check-clocks): 283.0 ps at SS (r23).
+- axi_clk insertion within 420 ps at SS (check-clocks): 283.0 ps at SS (r24).
 - Worst functional path into a macro input, func at SS: +237.5 ps, from
   `u_quarter_buffer.mem_wdata[111]` through the BIST multiplexer to `wd_in[111]` of
-  `quarter_line[7]` (the flow's single-corner view of r23's final database and extraction, as
-  on r20 and r22). Hold at the macro inputs: +74.9 ps at SS and +5.2 ps at FF, same view.
+  `quarter_line[7]` (the flow's single-corner view of r24's final database and extraction, as
+  on r20, r22 and r23). Hold at the macro inputs: +74.9 ps at SS and +5.2 ps at FF, same view.
 - Global route with no overflow (11 iterations), detailed route with no marker (7 passes), the
-  ECO's two detailed routes with no marker (r16's route, runs/r16_routed.rst; r23's ECO,
-  runs/r23_eco_clock_route.rst). The ECO's route no longer stops on DRT-1231: the net whose
+  ECO's two detailed routes and the hold pass's route with no marker (r16's route,
+  runs/r16_routed.rst; r23's ECO, runs/r23_eco_clock_route.rst; r24's hold pass,
+  runs/r24_hold_pass.rst). The ECO's route no longer stops on DRT-1231: the net whose
   scan input stopped every first attempt since r16 has its wires destroyed from the start.
 - Global-route convergence: the spine and ribs' double width kept r13's global route from
   converging; at single width the same database converges in 12 iterations
@@ -85,9 +92,11 @@ Closed:
 - Hand-off of release 1.0 (`make handoff` on r20): GDS, LEF abstract, Liberty at SS, TT and FF
   for func and bist, netlists, SPEF, standalone SDC per mode, pin table and chain files, each
   read back in its tool, and the six models agree with the block's own port figures within
-  2 ps. It has not been made again for r22 or r23.
+  2 ps. `make -j2 handoff` was made again on r24's final views in its build folder (14 min):
+  every view read back, and the six models agree within 2 ps. The views in the delivered note
+  stay r20's until a release is built from a clean checkout.
 - Three clock-tree designs, each with its budget and measured result: r12's trunk and H-tree
-  (runs/r12), the spine of r13 to r23 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
+  (runs/r12), the spine of r13 to r24 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
   wire-balanced trunk and H-tree (runs/r17_balanced_tree.rst, tree stage only). None reaches
   350 ps; the spine is kept.
 - Size: the requirements' estimate of 50,000 cells is corrected by trial synthesis to about
@@ -96,35 +105,48 @@ Closed:
   cycle, as the design review argues for each (section Mutant survivors), so no test can catch
   them.
 
-Open (the misses stand in `signoff/pending` with their figures and causes):
+Open (the misses of the project's own checks stand in `signoff/pending` with their figures and
+causes):
 
-- Hold (signoff, r23): -9.3 ps at FF in every mode, 7 endpoints (-21.5 ps in all).
-  `u_blender.mixed_b[2][4]/D` (-9.3 ps) and `u_half_buffer.g_macro[7].word_x[158]/SI`
-  (-7.3 ps) have hold buffers from the ECO's FF pass, which timed them on global-route
-  estimates heavier than the routed nets: on the first, 9.8 and 7.5 fF against 6.2 and
-  4.5 fF routed, so the pass read +4.8 ps where the route gives -9.3 ps. The five others
-  (-1.5 to 0.0 ps) are scan inputs of registers in the macro channels whose drivers (hold cells
-  of the flow before the ECO) lie in the channels too, so no hold cell can go between them.
-  The next step is a hold pass on the routed database after the ECO's route, for the few
-  endpoints that the estimates hid.
 - Hold cells in the macro channels: the plan keeps hold cells out of the channels, but the
   hold repairs of the tree stage and of global routing place them without the channels
   blocked, and 552 of r20's 5,855 hold cells lie in channels (counted on r23's route database
-  against the channels as the ECO computes them). The ECO's own hold cells stay out. The fix
-  is the ECO's channel blockages in those two repairs, which changes every stage from the
-  tree on.
-- Clock insertion and skew (check-clocks on r23's extraction): clk latest 440.3 ps at SS against 350, skew 269.5 ps at SS and 222.0 ps at FF against 80, in every mode (r22: the same to 0.1 ps). In the flow's global
+  against the channels as the ECO computes them). The ECO's own hold cells stay out, and the
+  post-route hold pass only swaps 9 of the 552 for HB2xp67 of the same width in place (r24).
+  Blocking the channels in those two repairs changes every stage from the tree on. It would
+  also leave the scan connections between the channel registers without hold cells: r22's
+  first attempt with the channels blocked found no legal site within 80 um for them. So the
+  fix needs a plan for those connections, either scan chains ordered by clock arrival or a
+  reviewed cap on hold cells in the channels.
+- Clock insertion and skew (check-clocks on r24's extraction, as r23): clk latest 440.3 ps at SS against 350, skew 269.5 ps at SS and 222.0 ps at FF against 80, in every mode (r22: the same to 0.1 ps). In the flow's global
   route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
   macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
   `clk_rib_38` and `clk_rib_39` keep 41 to 46 um on M4 and M5; routed alone, the spine net stays
   on M6 and M7 (runs/release_1.0.rst).
 - DR-11: 9 of 19 macros are 15 ps ahead of their launching registers at FF; the half block's
-  eight macros are 12.9 to 122.7 ps behind (the flow's final clock report, r23, as r22).
+  eight macros are 12.9 to 122.7 ps behind (the flow's final clock report, r24, as r23 and r22).
 - The ECO touches about 1,680 nets (65 in its clock pass, 14 in its SS pass, 1,569 in its FF
-  pass, 36 in its shift pass), more than the tens to hundreds an ECO should touch. Eleven of
-  its stop-checks were seen to fail on planted inputs; the checks for a changed clock net
-  outside the clock pass's list, for new cells of a hold pass in a channel, and the leaf
-  split's and the late-port leaf's own stops have not been (runs/eco_check_faults.rst).
+  pass, 36 in its shift pass), and its hold pass 31 more. That is more than the tens to
+  hundreds that an ECO should touch. Eighteen of the stage's stop-checks were seen to fail on
+  planted inputs (runs/eco_check_faults.rst). Eight have not been, because their inputs cannot
+  be planted without editing the scripts:
+  - the ECO passes' checks for a changed clock net outside the clock pass's list and for new
+    hold cells in a channel, and the leaf split's empty group;
+  - the hold pass's stops on no channel, on unequal widths, on a missing master, on a wider
+    cell in a channel and on global-route overflow.
+- Hold at FF is met by +0.6 ps (r24). The pass leaves alone the 8 endpoints under +5 ps that
+  have no hold buffer of their own on the path (+0.6 to +1.8 ps), so any later change to the
+  route must be timed again at FF.
+- r24 was made in a copy of r23's build folder, in which every stage up to the ECO was unchanged
+  by content. It has not been rebuilt from a clean checkout. A clean clone of 0f40050 in an
+  empty build folder was started at `NUM_CORES=8 ROUTE_CORES=14`, and stopped during its tree
+  stage to leave the machine to CI. Its synthesis, floorplan and global placement databases
+  are byte for byte r24's. Its placed database is not: two BUFx4f repeaters, `wire55824` and
+  `wire55961`, are mirrored (MY where r24 has R0), at the same sites and with the same nets
+  (the place stage's `optimize_mirroring`, flow/detail_place.tcl). So the place stage does
+  not repeat exactly, although r20 once rebuilt r16's route byte for byte. A clean rebuild of
+  r24 will therefore differ from it in small ways from placement on, and needs its own record
+  run.
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
   is most crowded.
@@ -142,39 +164,40 @@ branches, above the 90% bar, with no exclusion.
 
 ## Targets and results
 
-Figures from RTL commit 5bad727. Routed figures are from run r23 (r20's detailed route
-through the ECO of commit 27800de; record run of commit 21eff4b), by `signoff` on its final
+Figures from RTL commit 5bad727. Routed figures are from run r24 (r20's detailed route
+through the ECO of commit 27800de and the post-route hold pass of commit 4892420; record run
+of commit a673a81, SIGNOFF PASS), by `signoff` on its final
 views (the record run) and by `make own-checks`, unless the row names another source. Timing is at SS, TT and FF with 5% OCV and
 28 ps setup uncertainty, on extracted parasitics and the macros' typical-only views.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, func | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r23 |
-| core clock, bist | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r23 |
-| scan shift | 10 ns | setup met, +514.9 ps at SS (signoff, routed); hold: see hold | r23 |
-| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r23 |
-| hold | 10 ps uncertainty, every corner | +12.3 ps at SS, +8.7 ps at TT, -9.3 ps at FF (7 endpoints) in every mode; output hold met in every mode (shift at FF: +3.4 ps) (signoff, routed) | r23 |
-| worst functional path into a macro input | met with the BIST multiplexers in place | +237.5 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +74.9 ps at SS, +5.2 ps at FF | the flow's single-corner view, r23 |
-| port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 42.3 ps at FF against 47.05 ps, 0 of 461 port registers over | r23 |
+| core clock, func | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r24 |
+| core clock, bist | 941 ps | met, WNS +16.6 ps at SS (signoff, routed) | r24 |
+| scan shift | 10 ns | setup met, +514.9 ps at SS (signoff, routed); hold: see hold | r24 |
+| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r24 |
+| hold | 10 ps uncertainty, every corner | +12.3 ps at SS, +8.7 ps at TT, +0.6 ps at FF in every mode; output hold met in every mode (shift at FF: +3.4 ps) (signoff, routed) | r24 |
+| worst functional path into a macro input | met with the BIST multiplexers in place | +237.5 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +74.9 ps at SS, +5.2 ps at FF | the flow's single-corner view, r24 |
+| port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 42.3 ps at FF against 47.05 ps, 0 of 461 port registers over | r24 |
 | line time | <= 2,900 cycles | 2,896 | bench, workload run |
 | pixel latency | <= 28 cycles | 26 | bench, workload run |
 | BIST | < 12,000 cycles, pass/fail per macro | 2,568, all 19 pass, every injected fault found | bench, bist run |
-| SLVT share | <= 28% of cells | 12.60% (17,002 of 134,976) on the final netlist, with the ECO's 244 Vt swaps | check-vt, r23 |
+| SLVT share | <= 28% of cells | 12.60% (17,002 of 134,976) on the final netlist, with the ECO's 244 Vt swaps | check-vt, r24 |
 | starting utilization | 54%, 1.6:1 | 54.0%, 393.984 x 246.24 um | r06 synthesis and floorplan |
-| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan and signoff figures, r23 |
-| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r23 |
-| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r23 |
-| clock insertion | <= 350 ps (420 ps axi_clk) | 440.3 ps (283.0 ps) at SS, routed | check-clocks, r23 |
-| clock skew | <= 80 ps, SRAM pins counted | 269.5 ps at SS, 222.0 ps at FF, routed | check-clocks, r23 |
-| clock slew | <= 60 ps at TT | 52.5 ps, none of 22,648 clock pins over | signoff clocks, r23 |
-| macro clock offset (DR-11) | >= 15 ps ahead at FF | 9 of 19 meet it; the half block's macros 12.9 to 122.7 ps behind | the flow's final clock report, r23 |
-| data slew | <= 320 ps | none over, worst 319.6 ps at SS (r22: 9 over, up to 431.4 ps) | signoff electrical, r23 |
-| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass; no V1 pair under 23 nm over the whole die (check-v1) | r23 |
-| static IR drop | <= 3% per rail | 0.91% on VDD, 0.85% on VSS (static, ideal supplies on the M9 pins) | signoff ir, r23 |
-| power | | 129.1 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.5 mW, leakage 2.9 mW) | signoff power, r23 |
-| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,619 at DIRECTIONS 4 (closed) | signoff size, r23 |
-| coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage, r23 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; survivors 22, 96, 102 and 107 change no port (design review) | signoff mutants, r23 |
+| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan and signoff figures, r24 |
+| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r24 |
+| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r24 |
+| clock insertion | <= 350 ps (420 ps axi_clk) | 440.3 ps (283.0 ps) at SS, routed | check-clocks, r24 |
+| clock skew | <= 80 ps, SRAM pins counted | 269.5 ps at SS, 222.0 ps at FF, routed | check-clocks, r24 |
+| clock slew | <= 60 ps at TT | 52.5 ps, none of 22,648 clock pins over | signoff clocks, r24 |
+| macro clock offset (DR-11) | >= 15 ps ahead at FF | 9 of 19 meet it; the half block's macros 12.9 to 122.7 ps behind | the flow's final clock report, r24 |
+| data slew | <= 320 ps | none over, worst 319.6 ps at SS (r22: 9 over, up to 431.4 ps) | signoff electrical, r24 |
+| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass; no V1 pair under 23 nm over the whole die (check-v1) | r24 |
+| static IR drop | <= 3% per rail | 0.91% on VDD, 0.85% on VSS (static, ideal supplies on the M9 pins) | signoff ir, r24 |
+| power | | 129.1 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.5 mW, leakage 2.9 mW) | signoff power, r24 |
+| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,619 at DIRECTIONS 4 (closed) | signoff size, r24 |
+| coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage, r24 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; survivors 22, 96, 102 and 107 change no port (design review) | signoff mutants, r24 |
 
 ## Test command
 
@@ -196,11 +219,14 @@ parasitics, splits the clock leaves over the slew target, gives late registers a
 on an earlier tile net and moves clock gates off a V1 spacing conflict; a detailed route and
 extraction of that pass's database for the later passes' parasitics; slew and setup at SS;
 hold at FF outside the macro channels, in rounds; hold in shift mode; incremental and
-detailed routes of the changed nets) and extraction to the GDS. `make signoff` rebuilds
+detailed routes of the changed nets), the post-route hold pass (`flow/eco_hold.tcl`: hold
+buffers of the endpoints within 2 ps of a hold miss at FF swapped for HB delay cells on the
+routed parasitics, then routed again) and extraction to the GDS. `make signoff` rebuilds
 everything and runs every check of `signoff` and the project's own checks on the final views
-(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r23; a stage repeats exactly at a fixed thread
-count, and r20 rebuilt r16's detailed route byte for byte from a clean checkout, so r23, which
-takes that route through the ECO of 27800de, is what a clean checkout of it builds;
+(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r24; r20 rebuilt r16's detailed route byte
+for byte from a clean checkout, but in r24's session a clean rebuild's placed database had two
+repeaters mirrored against r24's (see Open), so a clean checkout builds a block close to r24,
+not equal to it;
 `SIGNOFF_ARGS=--record` makes it the record run, and `SIGNOFF_JOBS` sets its cores).
 `make checks` runs the project's own checks, `make check-v1 V1_INPUT=<def>` judges the corner
 spacing of every V1 cut of a routed DEF over the whole die (sign-off's deck draws a sample of
@@ -216,7 +242,7 @@ minutes at `-j2`); `make pins-doc HANDOFF_RUN=<run>` renews `doc/pins.rst` from 
 Each of the project's own checks has a `[[fault]]` entry in `signoff/nyons_fvu.toml`, which
 plants a bad input in a copy of the project and its build and names the message the check must
 fail with. `signoff run signoff/nyons_fvu.toml --only faults -j 3` runs the eight entries on
-the build's synthesized netlist and placed database in about 7 minutes (400 s in r23's
+the build's synthesized netlist and placed database in about 7 minutes (490 s in r24's
 record run), most of it in the two scan shift simulations, and they are left out of
 `make ci`. Because check-clocks misses its limits on the routed block, its fault is planted in
 a small stand-in clock tree (`tests/faults/clock_tree.v`) that meets them; check-v1's is
