@@ -164,8 +164,9 @@ Excerpts in r24_excerpts.txt.
   cuts) pass; check_floorplan failed as written at a673a81 (3,580 flip-flops in no chain,
   above) and passes with c773add (59.9%, 24 chains); check-clocks fails as in r23: clk latest
   440.3 ps at SS, skew 269.5 ps at SS and 222.0 ps at FF; axi_clk 283.0 ps at SS, met.
-  ``make own-checks`` after the record run, in the checkout of a673a81: see
-  r24_excerpts.txt.
+  ``make own-checks`` after the record run, in the checkout of a673a81, gave the same:
+  check_floorplan (the check as of a673a81, 3,580 failures) and check-clocks fail, the other
+  five pass, and ``make signoff`` exited with 2 (03:29).
 - Hand-off (``make -j2 handoff``, 14 min, beside the record run): every view read back; the six
   Liberty models agree with the block's own port figures within 2 ps; the standalone SDCs give
   setup +16.6 ps and hold +12.3 ps at SS, and the netlist with the FF SPEF hold +0.6 ps.
