@@ -129,9 +129,12 @@ Found in this run
   synthesis, floorplan and global placement databases byte for byte equal to r24's, but a
   placed database in which two BUFx4f repeaters, ``wire55824`` and ``wire55961``, are mirrored
   (MY where r24's, made for r20, has R0), at the same sites and with the same nets. The place
-  stage ends with ``optimize_mirroring`` (flow/detail_place.tcl). The place stage therefore
-  does not repeat exactly at a fixed thread count, and a clean rebuild of r24 differs from it
-  from placement on.
+  stage ends with ``optimize_mirroring`` (flow/detail_place.tcl). The CI run of dd1cdaa (a
+  clean clone, ``make place NUM_CORES=8``) placed a third variant: ``_186125_`` and
+  ``wire55824`` mirrored against r24, with every location and net the same. The place stage
+  therefore does not repeat exactly at a fixed thread count, and a clean rebuild of r24 differs
+  from it from placement on. (OpenROAD's pull request "dpl: make optimize_mirroring
+  deterministic" addresses this upstream; the installed OpenROAD does not behave so.)
 
 Sign-off (record run)
 ---------------------

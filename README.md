@@ -143,8 +143,11 @@ causes):
   stage to leave the machine to CI. Its synthesis, floorplan and global placement databases
   are byte for byte r24's. Its placed database is not: two BUFx4f repeaters, `wire55824` and
   `wire55961`, are mirrored (MY where r24 has R0), at the same sites and with the same nets
-  (the place stage's `optimize_mirroring`, flow/detail_place.tcl). So the place stage does
-  not repeat exactly, although r20 once rebuilt r16's route byte for byte. A clean rebuild of
+  (the place stage's `optimize_mirroring`, flow/detail_place.tcl). The CI run of dd1cdaa
+  placed a third variant, with `_186125_` and `wire55824` mirrored against r24. So the place
+  stage does not repeat exactly, although r20 once rebuilt r16's route byte for byte. OpenROAD
+  has since merged a pull request titled "dpl: make optimize_mirroring deterministic"; the
+  OpenROAD on this machine does not behave that way. A clean rebuild of
   r24 will therefore differ from it in small ways from placement on, and needs its own record
   run.
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
@@ -211,8 +214,8 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF and
 `signoff run --early` on the placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of 21eff4b with an empty HOME ran
-it green in 20 minutes. The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; a clean clone of dd1cdaa with an empty HOME ran
+it green in 21 minutes. The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree, global and detailed routing, the post-route ECO stage
 (`flow/eco.mk`: a clock pass that swaps cells on near-critical paths to SLVT on the routed
 parasitics, splits the clock leaves over the slew target, gives late registers at ports a leaf
