@@ -102,9 +102,13 @@ report_tns
 
 # SETUP REPAIR
 # Hold waits for the clock tree.
+# No optimize_mirroring after the last legalization: on this machine's OpenROAD it mirrors a
+# different pair of cells from run to run with the same inputs and threads (r24's session:
+# three clean placements, three variants, each two cells mirrored, every site and net the
+# same), so that no later stage could repeat. Without it, two runs gave the same database
+# byte for byte.
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
