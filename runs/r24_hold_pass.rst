@@ -134,7 +134,11 @@ Found in this run
   ``wire55824`` mirrored against r24, with every location and net the same. The place stage
   therefore does not repeat exactly at a fixed thread count, and a clean rebuild of r24 differs
   from it from placement on. (OpenROAD's pull request "dpl: make optimize_mirroring
-  deterministic" addresses this upstream; the installed OpenROAD does not behave so.)
+  deterministic" addresses this upstream; the installed OpenROAD does not behave so.) Two
+  place stages from r24's global placement with ``optimize_mirroring`` taken out, in clean
+  clones of 29e9f36 side by side at eight threads each, gave the same placed database byte for
+  byte (and the same global placement as r24's); 24abd47 takes the step out of the flow, so
+  that a clean checkout builds a new run, not r24.
 
 Sign-off (record run)
 ---------------------
@@ -182,4 +186,4 @@ and that are timed on the extraction: the pass's slack agreed with the routed vi
 1.3 ps, and sign-off passes. What remains open lies outside sign-off's checks: the clock
 insertion and skew targets and DR-11 (own checks, three tree designs), the hold cells of the
 tree stage and global routing in the channels, the ECO's size, and a clean rebuild, which now
-needs its own record run because the place stage does not repeat exactly.
+needs its own record run, since the place stage no longer mirrors cells (24abd47).

@@ -147,9 +147,10 @@ causes):
   placed a third variant, with `_186125_` and `wire55824` mirrored against r24. So the place
   stage does not repeat exactly, although r20 once rebuilt r16's route byte for byte. OpenROAD
   has since merged a pull request titled "dpl: make optimize_mirroring deterministic"; the
-  OpenROAD on this machine does not behave that way. A clean rebuild of
-  r24 will therefore differ from it in small ways from placement on, and needs its own record
-  run.
+  OpenROAD on this machine does not behave that way. Commit 24abd47 therefore leaves
+  `optimize_mirroring` out of the place stage. Two placements from r24's global placement,
+  without it, were equal byte for byte. A clean checkout now builds a new run, not r24. That
+  run has not been made, and it needs its own record run before a release.
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
   is most crowded.
@@ -228,8 +229,8 @@ routed parasitics, then routed again) and extraction to the GDS. `make signoff` 
 everything and runs every check of `signoff` and the project's own checks on the final views
 (`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r24; r20 rebuilt r16's detailed route byte
 for byte from a clean checkout, but in r24's session a clean rebuild's placed database had two
-repeaters mirrored against r24's (see Open), so a clean checkout builds a block close to r24,
-not equal to it;
+repeaters mirrored against r24's, and from 24abd47 the place stage leaves out the step that
+mirrored them (see Open), so a clean checkout builds a block close to r24, not equal to it;
 `SIGNOFF_ARGS=--record` makes it the record run, and `SIGNOFF_JOBS` sets its cores).
 `make checks` runs the project's own checks, `make check-v1 V1_INPUT=<def>` judges the corner
 spacing of every V1 cut of a routed DEF over the whole die (sign-off's deck draws a sample of
