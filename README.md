@@ -116,9 +116,8 @@ causes):
   Blocking the channels in those two repairs changes every stage from the tree on. It would
   also leave the scan connections between the channel registers without hold cells: r22's
   first attempt with the channels blocked found no legal site within 80 um for them. On r24's
-  final database, 571 hold cells (named as the repairs name them) lie in channels. 432 of them
-  lead, directly or through further hold cells, to a scan input, 16 to a macro address input
-  and the rest to logic. So the fix needs a plan for those scan connections, either scan
+  final database the same 552 lie in channels. 431 of them lead, directly or through further
+  hold cells, to a scan input, 16 to a macro address input and 105 to logic. So the fix needs a plan for those scan connections, either scan
   chains ordered by clock arrival or a reviewed cap on hold cells in the channels.
 - Clock insertion and skew (check-clocks on r24's extraction, as r23): clk latest 440.3 ps at SS against 350, skew 269.5 ps at SS and 222.0 ps at FF against 80, in every mode (r22: the same to 0.1 ps). In the flow's global
   route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
