@@ -28,7 +28,9 @@ and cause. The macro channels also still hold 552 hold cells, which goes against
 Release 1.0 is commit 0cb10d7, built as run r20 from a clean checkout
 (runs/release_1.0.rst). It stays the released version, and its hand-off views and notes are
 r20's. r24 has not been rebuilt from a clean checkout or released. Its hand-off views were made
-and read back in its build folder. The RTL is complete at full size and frozen (see RTL
+and read back in its build folder. From commit 24abd47 the place stage leaves out a step that
+did not repeat from run to run, so a clean checkout of main now builds a new run, not r24 (see
+Open). The RTL is complete at full size and frozen (see RTL
 freeze).
 
 r24 closes r23's one open check, slack. Hold at FF went from -9.3 ps at 7 endpoints to
@@ -110,15 +112,16 @@ causes):
 
 - Hold cells in the macro channels: the plan keeps hold cells out of the channels, but the
   hold repairs of the tree stage and of global routing place them without the channels
-  blocked, and 552 of r20's 5,855 hold cells lie in channels (counted on r23's route database
-  against the channels as the ECO computes them). The ECO's own hold cells stay out, and the
-  post-route hold pass only swaps 9 of the 552 for HB2xp67 of the same width in place (r24).
-  Blocking the channels in those two repairs changes every stage from the tree on. It would
-  also leave the scan connections between the channel registers without hold cells: r22's
-  first attempt with the channels blocked found no legal site within 80 um for them. On r24's
-  final database the same 552 lie in channels. 431 of them lead, directly or through further
-  hold cells, to a scan input, 16 to a macro address input and 105 to logic. So the fix needs a plan for those scan connections, either scan
-  chains ordered by clock arrival or a reviewed cap on hold cells in the channels.
+  blocked. 552 of r20's 5,855 hold cells lie in channels (counted against the channels as the
+  ECO computes them, on r23's route database and again on r24's final one). Of those, 431 lead,
+  directly or through further hold cells, to a scan input, 16 to a macro address input and 105
+  to logic. The ECO's own hold cells stay out, and the post-route hold pass only swaps 9 of
+  the 552 in place for HB2xp67 of the same width (r24). Blocking the channels in those two
+  repairs changes every stage from the tree on. It would also leave the scan connections
+  between the channel registers without hold cells: r22's first attempt with the channels
+  blocked found no legal site within 80 um for them. So the fix needs a plan for those scan
+  connections, either scan chains ordered by clock arrival or a reviewed cap on hold cells in
+  the channels.
 - Clock insertion and skew (check-clocks on r24's extraction, as r23): clk latest 440.3 ps at SS against 350, skew 269.5 ps at SS and 222.0 ps at FF against 80, in every mode (r22: the same to 0.1 ps). In the flow's global
   route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
   macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
