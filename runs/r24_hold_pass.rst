@@ -138,7 +138,8 @@ Found in this run
   place stages from r24's global placement with ``optimize_mirroring`` taken out, in clean
   clones of 29e9f36 side by side at eight threads each, gave the same placed database byte for
   byte (and the same global placement as r24's); 24abd47 takes the step out of the flow, so
-  that a clean checkout builds a new run, not r24.
+  that a clean checkout builds a new run, not r24. The CI run of bec0edb (a clean clone, from
+  synthesis on) placed the same database byte for byte.
 
 Sign-off (record run)
 ---------------------

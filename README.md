@@ -152,8 +152,8 @@ causes):
   stage does not repeat exactly, although r20 once rebuilt r16's route byte for byte. OpenROAD
   has since merged a pull request titled "dpl: make optimize_mirroring deterministic"; the
   OpenROAD on this machine does not behave that way. Commit 24abd47 therefore leaves
-  `optimize_mirroring` out of the place stage. Two placements from r24's global placement,
-  without it, were equal byte for byte. A clean checkout now builds a new run, not r24. That
+  `optimize_mirroring` out of the place stage. Without it, three placements were equal byte
+  for byte: two from r24's global placement, and the one in CI's clean clone of bec0edb. A clean checkout now builds a new run, not r24. That
   run has not been made, and it needs its own record run before a release.
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
@@ -219,8 +219,8 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF and
 `signoff run --early` on the placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of dd1cdaa with an empty HOME ran
-it green in 21 minutes. The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; a clean clone of bec0edb with an empty HOME ran
+it green in 22 minutes. The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree, global and detailed routing, the post-route ECO stage
 (`flow/eco.mk`: a clock pass that swaps cells on near-critical paths to SLVT on the routed
 parasitics, splits the clock leaves over the slew target, gives late registers at ports a leaf
