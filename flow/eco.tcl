@@ -825,6 +825,38 @@ proc end_incremental_route {} {
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 }
 
+# NETS WHOSE GLOBAL ROUTE MISSES A PIN
+# The resizer builds a net's tree from its global route and stops with RSZ-0074 when that
+# route does not reach all of the net's pins. In r25's SS pass, _083063_ (the output of
+# _139684_, 60 um east of its seven loads, unchanged since global routing and routed in
+# detail) stopped repair_design in its first iteration. Such a net is set dont_touch, so that
+# repair leaves it as routed, with its extracted parasitics in the timing, and the repair runs
+# again; at most ten nets a pass, each listed. They are freed before the database is written.
+set stale_route_nets {}
+proc repair_around_stale_routes {command} {
+  global stale_route_nets
+  for {set attempt 1} {$attempt <= 11} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 $command} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text -> name]} {
+      error $message
+    }
+    if {[llength $stale_route_nets] >= 10} {
+      error "more than ten nets whose global route misses a pin: $stale_route_nets $name"
+    }
+    if {$name in $stale_route_nets} {
+      error "net $name stopped repair again after it was set dont_touch"
+    }
+    lappend stale_route_nets $name
+    set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
+    puts "stale global route: net $name is left out of repair, which runs again"
+  }
+}
+
 # REPAIR
 set critical_file [file join $work eco_setup_critical.txt]
 if {$pass eq "clock"} {
@@ -837,12 +869,12 @@ if {$pass eq "clock"} {
   # buffers, and the flow holds test_mode constant, which repair_design leaves alone. It is
   # freed for this repair only, as at placement (r16: 114 enables at 0.75 ns).
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_around_stale_routes repair_design
   set_case_analysis 0 [get_ports test_mode]
   puts "slew violations after repair: [sta::max_slew_violation_count]"
   # A margin of 15 ps: in r20 this pass left +5.2 ps on global-route estimates, and the routed
   # view gave -6.3 ps at u_half_buffer.window[179], behind a chain of repeaters on long nets.
-  repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+  repair_around_stale_routes {repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose}
   legalize [dict map {name state} $cells_before {lindex $state 0}]
 
   # Endpoints within 30 ps of a setup miss at SS, about one hold buffer's delay there, are
@@ -905,7 +937,7 @@ if {$pass eq "clock"} {
   # and left endpoints unrepaired.
   for {set round 1} {$round <= 3} {incr round} {
     set reference [cell_masters]
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
+    if {[catch {repair_around_stale_routes {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose}} message]} {
       puts "hold repair stopped: $message"
     }
     legalize $reference
@@ -1015,6 +1047,7 @@ if {$pass eq "clock"} {
   puts $out "eco $pass: $vt_swaps Vt swaps to SL on routed parasitics, their wires kept"
   puts $out "eco $pass: $port_leaves new leaf buffers for late registers at ports"
 }
+puts $out "eco $pass: [llength $stale_route_nets] nets left out of repair, their global route missing a pin: $stale_route_nets"
 close $out
 puts [exec cat $reports/eco_$pass.txt]
 if {$pass ne "clock"} {
@@ -1030,5 +1063,8 @@ foreach net $clock_nets {
 }
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
+}
+foreach name $stale_route_nets {
+  [$block findNet $name] setDoNotTouch 0
 }
 write_db $::env(FLOW_OUTPUT)
