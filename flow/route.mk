@@ -1,6 +1,12 @@
 # CLOCK TREE AND ROUTING
 # Stages after placement, each run again only when its inputs change
 CTS_SCRIPTS = $(addprefix flow/,corners.tcl clock_report.tcl cts.tcl cts_repair.tcl)
+# SCAN_ORDER = 1 puts each scan chain in order again by clock net once the tree is built
+# (flow/scan_order.tcl), ahead of the tree stage's timing repair. It is a trial, off by default:
+# unset, the stage's inputs and commands, and so its key, are those of the signed-off flow.
+SCAN_ORDER ?=
+CTS_SCRIPTS += $(if $(SCAN_ORDER),flow/scan_order.tcl)
+CTS_REPAIR_INPUT = $(STEPS)/$(if $(SCAN_ORDER),4_2_scan_order,4_1_cts_tree).odb
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl clock_report.tcl global_route.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl detail_route.tcl)
 FINAL_SCRIPTS = $(addprefix flow/,corners.tcl clock_report.tcl finish.tcl)
@@ -10,7 +16,7 @@ FINAL_SCRIPTS = $(addprefix flow/,corners.tcl clock_report.tcl finish.tcl)
 cts: place
 	$(call stage,cts,$(OUT)/place.odb $(CTS_SCRIPTS) flow/config.mk $(SDC_FILE),\
 	  $(call run_step,cts,$(OUT)/place.odb,$(STEPS)/4_1_cts_tree.odb) && \
-	  $(call run_step,cts_repair,$(STEPS)/4_1_cts_tree.odb,$(OUT)/cts.odb),\
+	  $(if $(SCAN_ORDER),$(call run_step,scan_order,$(STEPS)/4_1_cts_tree.odb,$(CTS_REPAIR_INPUT)) && )$(call run_step,cts_repair,$(CTS_REPAIR_INPUT),$(OUT)/cts.odb),\
 	  $(OUT)/cts.odb)
 
 global_route: cts

@@ -1,0 +1,269 @@
+source flow/corners.tcl
+source flow/clock_report.tcl
+set reports $::env(FLOW_REPORTS)
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# SCAN ORDER BY CLOCK LEAF
+# The chains are stitched at global placement, before the tree exists, by location alone, so
+# about 10,200 of their 22,600 links join two flip-flops on different clock nets. A link
+# between two flip-flops of one clock net had no hold cell in r24; a link whose capturing
+# flip-flop is clocked later than its launching one needs one once the difference exceeds the
+# link's own hold margin, and 552 such hold cells stood in the macro channels. With the tree
+# built, each chain keeps its flip-flops and its two ends, and its inner flip-flops are put in
+# order again:
+# - the flip-flops of one clock net follow one another on each half of the chain, so a chain
+#   changes clock net about twice per clock net that it holds;
+# - the clock nets come in the order of their mean place in the old chain, so the chain still
+#   runs out and back from the scan ports; then, where a clock net is clocked more than
+#   SCAN_ORDER_SKEW ps later at the fast corner than the one before it, the two change places,
+#   so that few links launch early into a late capture;
+# - within a clock net, the flip-flops follow nearest neighbour from the one before.
+# Buffers that drove only scan inputs are left without a load and are removed.
+set skew_limit [expr {[info exists ::env(SCAN_ORDER_SKEW)] ? $::env(SCAN_ORDER_SKEW) : 10.0}]
+
+proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
+proc is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match BUF* $name] || [string match HB* $name]}
+}
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# The scan input pins that a net reaches, directly or through repeaters
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {[is_repeater $inst]} {
+      set out [output_of $inst]
+      if {$out ne "" && [$out getNet] ne "NULL"} {
+        lappend found {*}[scan_loads [$out getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# Whether a net reaches the port through repeaters
+proc reaches_bterm {net bterm} {
+  foreach b [$net getBTerms] { if {$b eq $bterm} { return 1 } }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} continue
+    set out [output_of [$iterm getInst]]
+    if {$out ne "" && [$out getNet] ne "NULL" && [reaches_bterm [$out getNet] $bterm]} { return 1 }
+  }
+  return 0
+}
+
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set loads [scan_loads [$scan_in getNet]]
+  set order {}
+  while 1 {
+    if {[llength $loads] != 1} {
+      error "scan order: chain $chain: [llength $loads] scan inputs after [llength $order] flip-flops"
+    }
+    set inst [[lindex $loads 0] getInst]
+    lappend order $inst
+    if {[llength $order] > 100000} { error "scan order: chain $chain does not end" }
+    set net [[$inst findITerm QN] getNet]
+    set loads [scan_loads $net]
+    if {[llength $loads] == 0} {
+      if {![reaches_bterm $net $scan_out]} {
+        error "scan order: chain $chain ends at [$inst getName], which does not reach scan_out\[$chain\]"
+      }
+      return $order
+    }
+  }
+}
+
+# Latest arrival of any clock's rising edge at the fast corner, in ps
+proc fast_arrival {inst} {
+  set pin [get_pins "[$inst getName]/CLK"]
+  set vertex [lindex [$pin vertices] 0]
+  set late ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ fast \S+ \S+ \^ \(clock prop} [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$late eq "" || $arrival > $late} { set late $arrival }
+    }
+  }
+  $paths finish
+  if {$late eq ""} { error "scan order: no clock arrival at [$inst getName]/CLK" }
+  return $late
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc link_stats {chains} {
+  set links 0; set changes 0; set late 0; set length 0
+  global skew_limit arrival
+  foreach order $chains {
+    foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+      incr links
+      lassign [centre $a] ax ay
+      lassign [centre $b] bx by
+      set length [expr {$length + abs($ax - $bx) + abs($ay - $by)}]
+      set na [[[$a findITerm CLK] getNet] getName]
+      set nb [[[$b findITerm CLK] getNet] getName]
+      if {$na ne $nb} {
+        incr changes
+        if {[dict get $arrival $b] - [dict get $arrival $a] > $skew_limit} { incr late }
+      }
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  format "%d links, %d between clock nets, %d into a clock net more than %.1f ps later, %.1f mm" \
+    $links $changes $late $skew_limit [expr {$length / double($dbu) / 1000.0}]
+}
+
+update_arrivals
+set chain_count $::env(FLOW_SCAN_CHAINS)
+set chains {}
+set arrival {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [trace_chain $chain]
+  foreach inst $order { dict set arrival $inst [fast_arrival $inst] }
+  lappend chains $order
+}
+set before_stats [link_stats $chains]
+puts "scan order before: $before_stats"
+
+proc group_mean {group} {
+  global arrival
+  set sum 0.0
+  foreach inst $group { set sum [expr {$sum + [dict get $arrival $inst]}] }
+  expr {$sum / [llength $group]}
+}
+
+set new_chains {}
+foreach order $chains {
+  set first [lindex $order 0]
+  set last [lindex $order end]
+  set inner [lrange $order 1 end-1]
+  # clock nets in the order of their mean place
+  # A chain runs out along one half of its sector and back along the other, both halves
+  # often through one leaf's cluster: a clock net's flip-flops on the way out and on the way
+  # back are two groups, or a group's mean place would fall at the far end.
+  set groups {}
+  set index 0
+  set half [expr {[llength $inner] / 2}]
+  foreach inst $inner {
+    incr index
+    dict lappend groups [list [[[$inst findITerm CLK] getNet] getName] [expr {$index > $half}]] [list $index $inst]
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach m $members { incr sum [lindex $m 0] }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] [lmap m $members {lindex $m 1}]]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set list [lmap k $keyed {lindex $k 1}]
+  set means [lmap g $list {group_mean $g}]
+  # a later clock net moves ahead of an earlier one
+  set count [llength $list]
+  for {set pass 0} {$pass < $count} {incr pass} {
+    set swapped 0
+    for {set k 0} {$k < $count - 1} {incr k} {
+      if {[lindex $means [expr {$k + 1}]] - [lindex $means $k] > $skew_limit} {
+        set g [lindex $list $k]; set m [lindex $means $k]
+        lset list $k [lindex $list [expr {$k + 1}]]; lset means $k [lindex $means [expr {$k + 1}]]
+        lset list [expr {$k + 1}] $g; lset means [expr {$k + 1}] $m
+        set swapped 1
+      }
+    }
+    if {!$swapped} break
+  }
+  # nearest neighbour within each clock net
+  set new [list $first]
+  lassign [centre $first] px py
+  foreach group $list {
+    set rest $group
+    while {[llength $rest] > 0} {
+      set best -1; set best_d 0
+      set k 0
+      foreach inst $rest {
+        lassign [centre $inst] x y
+        set d [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best < 0 || $d < $best_d} { set best $k; set best_d $d }
+        incr k
+      }
+      set inst [lindex $rest $best]
+      set rest [lreplace $rest $best $best]
+      lappend new $inst
+      lassign [centre $inst] px py
+    }
+  }
+  lappend new $last
+  if {[lsort $new] ne [lsort $order] || [llength $new] != [llength $order]} {
+    error "scan order: a chain lost or gained flip-flops"
+  }
+  lappend new_chains $new
+}
+set after_stats [link_stats $new_chains]
+puts "scan order after: $after_stats"
+
+# REWIRING
+# Each inner and last flip-flop's scan input is taken off its net and put on the clock-net
+# order's predecessor's output net. The first flip-flop's scan input and the last one's output
+# keep their nets, so the ports are not touched.
+foreach order $new_chains {
+  foreach inst [lrange $order 1 end] { [$inst findITerm SI] disconnect }
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    [$b findITerm SI] connect [[$a findITerm QN] getNet]
+  }
+}
+
+# Repeaters left with no load, and their nets
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst]} continue
+    set out [output_of $inst]
+    if {$out eq ""} continue
+    set net [$out getNet]
+    if {$net eq "NULL"} { lappend dead $inst; continue }
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} { lappend dead [list $inst $net] }
+  }
+  if {[llength $dead] == 0} break
+  foreach entry $dead {
+    lassign $entry inst net
+    odb::dbInst_destroy $inst
+    if {$net ne "" && $net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+  }
+}
+puts "scan order: $removed repeaters without a load removed"
+
+# The chains are traced again: every chain must hold its flip-flops in the new order.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {[trace_chain $chain] ne [lindex $new_chains $chain]} {
+    error "scan order: chain $chain does not trace in its new order"
+  }
+}
+
+set out [open $reports/scan_order.txt w]
+puts $out "before: $before_stats"
+puts $out "after:  $after_stats"
+puts $out "repeaters removed: $removed"
+close $out
+write_db $::env(FLOW_OUTPUT)
