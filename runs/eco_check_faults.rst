@@ -126,3 +126,28 @@ planted inputs as well; each run ended with exit code 1:
      - ``check-v1: FAIL, the DEF's units are 2000, not 1000 per micron``
    * - no cell LEF (``/dev/null``)
      - ``check-v1: FAIL, no cell masters in the LEFs``
+
+The tree stage's trial scan order (flow/scan_order.tcl, ``SCAN_ORDER=1``) traces every chain
+before and after it puts the chain in order again, and stops on a chain that does not trace.
+It was run by hand at one thread on two planted copies of r25's tree database
+(``steps/4_1_cts_tree.odb``); each run ended with exit code 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted input
+     - message
+   * - the scan input of ``u_feather.low[1][8]`` disconnected
+     - ``scan order: chain 12 ends at u_feather.rise_end\[1\]\[8\]$_DFF_P_, which does not reach scan_out[12]``
+   * - the scan input of ``bist_stage_half/bundle_out[0]`` moved onto the net of
+       ``u_feather.low[1][8]``'s scan input, so that chain 12 forks
+     - ``scan order: chain 12: 2 scan inputs after 40 flip-flops``
+
+Not seen to fail: its stops on a chain that loses or gains flip-flops in the new order and on
+a chain that does not trace in its new order after the rewiring, which no input can reach
+without editing the script, and its stop on a clock pin without an arrival.
+
+The ECO's guard for nets whose global route misses a pin (d2a22ff) was seen to act once, on
+r25's SS pass, where it left ``_083063_`` out of repair and the pass ran to its end (exit code
+0). Its stops on a net that stops repair again after being set dont_touch, and on more than
+ten such nets in one pass, have not been seen to fail: no input is known that reaches them.

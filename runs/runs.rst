@@ -287,6 +287,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - not run
      - not measured
      - r17_balanced_tree.rst
+   * - r26
+     - 5bad727
+     - trial to global route on r25's placement: scan chains put in order by clock net after the tree (91464c2, SCAN_ORDER=1); hold cells 2,772 (r25: 5,219), 192 in channels (r25: 571)
+     - -0.7 (SS, global route)
+     - -1.5
+     - not timed apart
+     - -22.8 (FF, global route, 27 endpoints; r25: -35.3 at 48)
+     - 0
+     - not routed
+     - not measured
+     - r26_scan_order_trial.rst
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 
