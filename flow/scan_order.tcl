@@ -23,6 +23,46 @@ estimate_parasitics -placement
 # - within a clock net, the flip-flops follow nearest neighbour from the one before.
 # Buffers that drove only scan inputs are left without a load and are removed.
 set skew_limit [expr {[info exists ::env(SCAN_ORDER_SKEW)] ? $::env(SCAN_ORDER_SKEW) : 10.0}]
+# A clock net whose flip-flops lie mostly in a macro channel, where no hold cell may go, moves
+# ahead of an earlier one from SCAN_ORDER_CHANNEL_SKEW ps (default: the same as elsewhere).
+set channel_skew_limit [expr {[info exists ::env(SCAN_ORDER_CHANNEL_SKEW)] ? $::env(SCAN_ORDER_CHANNEL_SKEW) : $skew_limit}]
+
+# Macro channels, as the ECO finds them: between a mirrored macro and the macro its pins face
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set channels {}
+foreach left $macros {
+  if {[$left getOrient] ne "MY"} continue
+  set left_box [$left getBBox]
+  foreach right $macros {
+    set right_box [$right getBBox]
+    if {[$right getOrient] ne "R0" || [$right_box xMin] <= [$left_box xMax]
+        || [$right_box xMin] - [$left_box xMax] > 30 * $dbu} continue
+    set bottom [expr {max([$left_box yMin], [$right_box yMin])}]
+    set top [expr {min([$left_box yMax], [$right_box yMax])}]
+    if {$top - $bottom > 10 * $dbu} {
+      lappend channels [list [$left_box xMax] $bottom [$right_box xMin] $top]
+    }
+  }
+}
+proc in_channel {inst} {
+  global channels
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach c $channels {
+    lassign $c x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
+}
+proc group_in_channel {group} {
+  set n 0
+  foreach inst $group { incr n [in_channel $inst] }
+  expr {2 * $n > [llength $group]}
+}
 
 proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 proc is_repeater {inst} {
@@ -178,15 +218,17 @@ foreach order $chains {
   set keyed [lsort -real -index 0 $keyed]
   set list [lmap k $keyed {lindex $k 1}]
   set means [lmap g $list {group_mean $g}]
+  set limits [lmap g $list {expr {[group_in_channel $g] ? $channel_skew_limit : $skew_limit}}]
   # a later clock net moves ahead of an earlier one
   set count [llength $list]
   for {set pass 0} {$pass < $count} {incr pass} {
     set swapped 0
     for {set k 0} {$k < $count - 1} {incr k} {
-      if {[lindex $means [expr {$k + 1}]] - [lindex $means $k] > $skew_limit} {
-        set g [lindex $list $k]; set m [lindex $means $k]
+      if {[lindex $means [expr {$k + 1}]] - [lindex $means $k] > [lindex $limits [expr {$k + 1}]]} {
+        set g [lindex $list $k]; set m [lindex $means $k]; set l [lindex $limits $k]
         lset list $k [lindex $list [expr {$k + 1}]]; lset means $k [lindex $means [expr {$k + 1}]]
-        lset list [expr {$k + 1}] $g; lset means [expr {$k + 1}] $m
+        lset limits $k [lindex $limits [expr {$k + 1}]]
+        lset list [expr {$k + 1}] $g; lset means [expr {$k + 1}] $m; lset limits [expr {$k + 1}] $l
         set swapped 1
       }
     }
