@@ -140,6 +140,35 @@ global-route wire and no overflow. Its global-route hold repair stalls as r25's 
 iteration to its end). The 27 endpoints left at FF are all scan
 inputs, nine of them at -10 ps or worse, most inside the channels.
 
+Lower threshold in the channels (tree stage only)
+-------------------------------------------------
+
+Commit 6a113f7 adds ``SCAN_ORDER_CHANNEL_SKEW``: a clock net whose flip-flops lie
+mostly in a macro channel moves ahead of an earlier one from that difference, where other
+clock nets keep 10 ps. At 0 ps, run by hand on r25's tree database (the scan order at one
+thread, the stage's repair at three):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r26 (10 ps everywhere)
+     - r26b (0 ps in channels)
+   * - links between clock nets, scan link length
+     - 2,336, 71.6 mm
+     - 2,304, 83.0 mm
+   * - tree stage: hold endpoints found, hold buffers
+     - 1,120, 2,209
+     - 1,077, 2,154
+   * - tree stage: worst hold at FF after repair
+     - -28.1 ps, 1 endpoint
+     - -28.1 ps, 1 endpoint
+   * - hold cells in channels after the tree stage (leading to scan inputs)
+     - 107 (53)
+     - 71 (17)
+
+r26b was not taken to global route.
+
 Open
 ----
 
