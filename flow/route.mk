@@ -2,9 +2,14 @@
 # Stages after placement, each run again only when its inputs change
 CTS_SCRIPTS = $(addprefix flow/,corners.tcl clock_report.tcl cts.tcl cts_repair.tcl)
 # SCAN_ORDER = 1 puts each scan chain in order again by clock net once the tree is built
-# (flow/scan_order.tcl), ahead of the tree stage's timing repair. It is a trial, off by default:
-# unset, the stage's inputs and commands, and so its key, are those of the signed-off flow.
-SCAN_ORDER ?=
+# (flow/scan_order.tcl), ahead of the tree stage's timing repair, with two clock nets changing
+# places where the later one is clocked more than SCAN_ORDER_SKEW ps later at the fast corner
+# (SCAN_ORDER_CHANNEL_SKEW inside the macro channels). Both thresholds are part of the stage's
+# commands, and so of its key. With SCAN_ORDER empty the stage's inputs and commands, and so
+# its key, are those of runs r20 to r25.
+SCAN_ORDER ?= 1
+SCAN_ORDER_SKEW ?= 10
+SCAN_ORDER_CHANNEL_SKEW ?= 0
 CTS_SCRIPTS += $(if $(SCAN_ORDER),flow/scan_order.tcl)
 CTS_REPAIR_INPUT = $(STEPS)/$(if $(SCAN_ORDER),4_2_scan_order,4_1_cts_tree).odb
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl clock_report.tcl global_route.tcl)
@@ -16,7 +21,7 @@ FINAL_SCRIPTS = $(addprefix flow/,corners.tcl clock_report.tcl finish.tcl)
 cts: place
 	$(call stage,cts,$(OUT)/place.odb $(CTS_SCRIPTS) flow/config.mk $(SDC_FILE),\
 	  $(call run_step,cts,$(OUT)/place.odb,$(STEPS)/4_1_cts_tree.odb) && \
-	  $(if $(SCAN_ORDER),$(call run_step,scan_order,$(STEPS)/4_1_cts_tree.odb,$(CTS_REPAIR_INPUT)) && )$(call run_step,cts_repair,$(CTS_REPAIR_INPUT),$(OUT)/cts.odb),\
+	  $(if $(SCAN_ORDER),export SCAN_ORDER_SKEW=$(SCAN_ORDER_SKEW) SCAN_ORDER_CHANNEL_SKEW=$(SCAN_ORDER_CHANNEL_SKEW) && $(call run_step,scan_order,$(STEPS)/4_1_cts_tree.odb,$(CTS_REPAIR_INPUT)) && )$(call run_step,cts_repair,$(CTS_REPAIR_INPUT),$(OUT)/cts.odb),\
 	  $(OUT)/cts.odb)
 
 global_route: cts

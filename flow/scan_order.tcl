@@ -22,10 +22,10 @@ estimate_parasitics -placement
 #   so that few links launch early into a late capture;
 # - within a clock net, the flip-flops follow nearest neighbour from the one before.
 # Buffers that drove only scan inputs are left without a load and are removed.
-set skew_limit [expr {[info exists ::env(SCAN_ORDER_SKEW)] ? $::env(SCAN_ORDER_SKEW) : 10.0}]
+set skew_limit $::env(SCAN_ORDER_SKEW)
 # A clock net whose flip-flops lie mostly in a macro channel, where no hold cell may go, moves
-# ahead of an earlier one from SCAN_ORDER_CHANNEL_SKEW ps (default: the same as elsewhere).
-set channel_skew_limit [expr {[info exists ::env(SCAN_ORDER_CHANNEL_SKEW)] ? $::env(SCAN_ORDER_CHANNEL_SKEW) : $skew_limit}]
+# ahead of an earlier one from SCAN_ORDER_CHANNEL_SKEW ps (0 from commit 6a113f7's trial).
+set channel_skew_limit $::env(SCAN_ORDER_CHANNEL_SKEW)
 
 # Macro channels, as the ECO finds them: between a mirrored macro and the macro its pins face
 set macros {}
