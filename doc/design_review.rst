@@ -91,7 +91,9 @@ test or run exists and passes.
        cells in the channels not met: 552 of the 5,855 hold cells of the tree stage's and
        global routing's repairs lie in channels on r20's route (counted on r23), while the
        ECO's hold passes put none there (r23), and the post-route hold pass swaps 9 of them
-       for HB2xp67 of the same width in place, adding and moving none (r24)
+       for HB2xp67 of the same width in place, adding and moving none (r24); on r25's
+       placement, the scan chains put in order by clock net after the tree (r26, to global
+       route) leave 192 hold cells in channels, against 571 without it
    * - DR-11
      - At FF a channel register and test multiplexer give 58 ps against the macro's 65 ps hold
        need on about 3,550 inputs.

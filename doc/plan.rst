@@ -487,5 +487,11 @@ Scan
 ----
 
 Flip-flops are swapped for scan flip-flops after synthesis by the project's script and stitched
-by placement into 24 chains within 5% of each other. Reset synchronizer flip-flops stay out of
+by placement into 24 chains within 5% of each other. Once the clock tree is built, each chain
+keeps its flip-flops and its two ends and is put in order again by clock net: the flip-flops
+of one clock net follow one another on the chain's way out and on its way back, and a clock
+net clocked more than 10 ps later at FF than the one before it (0 ps inside the macro
+channels) takes its place, so that few scan connections launch early into a late capture and
+need a hold cell (run r26: 2,772 hold cells after global routing instead of 5,219, 192 in the
+channels instead of 571). Reset synchronizer flip-flops stay out of
 the chains.

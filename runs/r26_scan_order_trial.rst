@@ -1,7 +1,7 @@
 r26: scan chains put in order by clock net after the tree (trial, to global route)
 ================================================================================
 
-Run r26 is a trial of flow/scan_order.tcl (commit 91464c2, ``SCAN_ORDER=1``, off by
+Run r26 is a trial of flow/scan_order.tcl (commit 91464c2, ``SCAN_ORDER=1``, then off by
 default) on r25's placement: a copy of r25's build folder through the place stage, in which
 ``make global_route NUM_CORES=8 SCAN_ORDER=1`` found every stage to place unchanged by content
 and ran the tree stage (tree, scan order, repair) and global routing again. It ran on four
@@ -172,8 +172,12 @@ r26b was not taken to global route.
 Open
 ----
 
-- The trial has not been routed in detail, taken through the ECO or signed off, so main's
-  flow leaves it off, and the signed-off figures stay r25's.
+- The trial has not been routed in detail, taken through the ECO or signed off. From commit
+  8dd4a0b the scan order is on by default, with 0 ps inside the channels (r26b's setting),
+  because r25's post-route hold pass left a hold miss at FF on a channel scan link between
+  two clock nets, where no hold cell may go (runs/r25_clean_build.rst). Main's flow
+  therefore builds a new run, r27, which has not been routed; the signed-off figures stay
+  r24's.
 - 192 hold cells still lie in channels after global routing: 76 lead to scan inputs, 101 to
   other logic pins (A2, A, A1, B, D) and 8 to macro address inputs.
 - The scan order is chosen on the tree stage's placement estimates. A session on r26's

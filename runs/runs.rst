@@ -287,6 +287,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - not run
      - not measured
      - r17_balanced_tree.rst
+   * - r25
+     - 5bad727
+     - clean checkout of e000f31 in an empty build folder to detailed route; ECO stopped on RSZ-0074, fixed in d2a22ff and run again; hold pass, final; routed view only, no record run
+     - +17.3 (SS, routed view)
+     - 0
+     - +17.3
+     - -2.1 (FF, routed view, 2 channel scan inputs); +4.4 SS, +6.2 TT
+     - 0
+     - router 0 markers; 107 test-enable pins over the slew limit at SS
+     - not measured
+     - r25_clean_build.rst, r25_routed.png, r25_excerpts.txt
    * - r26
      - 5bad727
      - trial to global route on r25's placement: scan chains put in order by clock net after the tree (91464c2, SCAN_ORDER=1); hold cells 2,772 (r25: 5,219), 192 in channels (r25: 571)

@@ -28,9 +28,23 @@ and cause. The macro channels also still hold 552 hold cells, which goes against
 Release 1.0 is commit 0cb10d7, built as run r20 from a clean checkout
 (runs/release_1.0.rst). It stays the released version, and its hand-off views and notes are
 r20's. r24 has not been rebuilt from a clean checkout or released. Its hand-off views were made
-and read back in its build folder. From commit 24abd47 the place stage leaves out a step that
-did not repeat from run to run, so a clean checkout of main now builds a new run, not r24 (see
-Open). The RTL is complete at full size and frozen (see RTL
+and read back in its build folder.
+
+r25 is the block rebuilt from a clean checkout in an empty build folder
+(runs/r25_clean_build.rst), with the place stage that repeats exactly (24abd47) and the ECO
+fix of d2a22ff. It is not signed off, and no record run was made of it: its post-route hold
+pass left two scan inputs inside the macro channels short of hold at FF on the flow's routed
+view (-2.09 ps at `half_line[5].u_sram.group_zero[6]/SI`, -0.09 ps at
+`u_half_buffer.readable[5]/SI`). Each is driven straight from a capture register on another
+clock net, inside a channel, where the plan allows no hold cell. The same view shows 107
+clock-gate test enables over the 320 ps slew limit at SS (worst 649.5 ps on `net68814`, whose
+one BUFx6f drives 51 gate enables against 20 in r24), which the ECO's SS pass did not see
+after its repair; its cause is not yet known. From commit 8dd4a0b the tree
+stage puts each scan chain in order by clock net once the tree is built (flow/scan_order.tcl;
+trial r26, runs/r26_scan_order_trial.rst), which on r25's placement halved the hold cells and
+cut those in the channels by two thirds at global route. A clean checkout of main therefore
+builds a new run, r27, which has not been routed; `make ... SCAN_ORDER=` gives r25's tree
+stage. The RTL is complete at full size and frozen (see RTL
 freeze).
 
 r24 closes r23's one open check, slack. Hold at FF went from -9.3 ps at 7 endpoints to
@@ -119,9 +133,17 @@ causes):
   the 552 in place for HB2xp67 of the same width (r24). Blocking the channels in those two
   repairs changes every stage from the tree on. It would also leave the scan connections
   between the channel registers without hold cells: r22's first attempt with the channels
-  blocked found no legal site within 80 um for them. So the fix needs a plan for those scan
-  connections, either scan chains ordered by clock arrival or a reviewed cap on hold cells in
-  the channels.
+  blocked found no legal site within 80 um for them. The cause is mostly the scan chains:
+  they are stitched at global placement, before the tree exists, so 10,318 of their 22,618
+  links join flip-flops on different clock nets, and on r24 every channel scan link with a hold
+  cell joined two clock nets. A stage puts each chain in order by clock net once the tree is
+  built (flow/scan_order.tcl, on by default from 8dd4a0b). On r25's placement
+  (run r26, to global route, runs/r26_scan_order_trial.rst) it cut the hold cells after global
+  routing from 5,219 to 2,772, and those in the channels from 571 to 192, for 1.1% more
+  global-route wire and no overflow. With a lower threshold for clock nets inside the channels (0 ps,
+  the default from 8dd4a0b; tree stage only) the channels held 71 hold cells after the tree
+  stage, against 107. It has not been routed in detail or signed off, and even its best
+  figure leaves hold cells in the channels: 192 after global routing at 10 ps.
 - Clock insertion and skew (check-clocks on r24's extraction, as r23): clk latest 440.3 ps at SS against 350, skew 269.5 ps at SS and 222.0 ps at FF against 80, in every mode (r22: the same to 0.1 ps). In the flow's global
   route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
   macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
@@ -142,19 +164,26 @@ causes):
   have no hold buffer of their own on the path (+0.6 to +1.8 ps), so any later change to the
   route must be timed again at FF.
 - r24 was made in a copy of r23's build folder, in which every stage up to the ECO was unchanged
-  by content. It has not been rebuilt from a clean checkout. A clean clone of 0f40050 in an
-  empty build folder was started at `NUM_CORES=8 ROUTE_CORES=14`, and stopped during its tree
-  stage to leave the machine to CI. Its synthesis, floorplan and global placement databases
-  are byte for byte r24's. Its placed database is not: two BUFx4f repeaters, `wire55824` and
-  `wire55961`, are mirrored (MY where r24 has R0), at the same sites and with the same nets
-  (the place stage's `optimize_mirroring`, flow/detail_place.tcl). The CI run of dd1cdaa
-  placed a third variant, with `_186125_` and `wire55824` mirrored against r24. So the place
-  stage does not repeat exactly, although r20 once rebuilt r16's route byte for byte. OpenROAD
-  has since merged a pull request titled "dpl: make optimize_mirroring deterministic"; the
-  OpenROAD on this machine does not behave that way. Commit 24abd47 therefore leaves
-  `optimize_mirroring` out of the place stage. Without it, three placements were equal byte
-  for byte: two from r24's global placement, and the one in CI's clean clone of bec0edb. A clean checkout now builds a new run, not r24. That
-  run has not been made, and it needs its own record run before a release.
+  by content, and has not been rebuilt from a clean checkout. Its place stage did not repeat
+  exactly (`optimize_mirroring` mirrored a different pair of repeaters in each clean rebuild),
+  so commit 24abd47 leaves that step out; since then four placements, r25's among them, were
+  equal byte for byte. r25, the clean rebuild, routed clean but misses hold at FF by 2.09 ps
+  in a channel (see Status) and has no record run. r27, which main's flow now builds with
+  the scan order on, has not been routed. A record run of a clean checkout is still to be made.
+- r25's routed view has 107 pins over the slew limit at SS, all test enables of clock gates on
+  five test-mode nets that the tree's gate copies load (`net68814`: 51 pins on one BUFx6f,
+  worst 649.5 ps). The ECO's SS pass counted 101 such pins on the routed extraction before its
+  repair, but repair_design, with `test_mode` freed, found one slew violation, and the session
+  counted none after it (runs/r25_clean_build.rst). r24's nets of the same names had 20 and
+  12 pins and no miss. r27 is built from the same placement and tree, and will need the same
+  look.
+- The ECO stopped in r25's SS pass with RSZ-0074: the global route of `_083063_`, unchanged
+  since global routing, did not reach one of its pins, and the resizer builds each net's tree
+  from its global route. From d2a22ff such a net is left out of repair, as routed, and listed
+  in the pass's report (r25: this one net). Each of r25's two ECO detailed routes also needed
+  two or three attempts, as DRT-1231 named the scan-enable pins of capture registers
+  (`half_line[3].u_sram.rdata[102]/SE`, `half_line[0].u_sram.rdata[28]/SE`); at about 18
+  minutes an attempt, the ECO took 108 minutes.
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
   is most crowded.
@@ -219,9 +248,12 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF and
 `signoff run --early` on the placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of bec0edb with an empty HOME ran
-it green in 22 minutes. The whole flow through detailed placement is `make place`; `make
-final` goes on through the tree, global and detailed routing, the post-route ECO stage
+`.ci/run` installs what it needs and calls it; a clean clone of 8dd4a0b, the last commit that
+changes the flow, ran it green with an empty HOME in 38 minutes, pinned to four cores beside
+other runs (bec0edb's took 22 minutes on the whole machine). The whole flow through detailed placement is `make place`; `make
+final` goes on through the tree (with the scan chains put in order by clock net once it is
+built, flow/scan_order.tcl; `SCAN_ORDER=` leaves that out), global and detailed routing, the
+post-route ECO stage
 (`flow/eco.mk`: a clock pass that swaps cells on near-critical paths to SLVT on the routed
 parasitics, splits the clock leaves over the slew target, gives late registers at ports a leaf
 on an earlier tile net and moves clock gates off a V1 spacing conflict; a detailed route and
@@ -231,10 +263,11 @@ detailed routes of the changed nets), the post-route hold pass (`flow/eco_hold.t
 buffers of the endpoints within 2 ps of a hold miss at FF swapped for HB delay cells on the
 routed parasitics, then routed again) and extraction to the GDS. `make signoff` rebuilds
 everything and runs every check of `signoff` and the project's own checks on the final views
-(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r24; r20 rebuilt r16's detailed route byte
+(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r25; r20 rebuilt r16's detailed route byte
 for byte from a clean checkout, but in r24's session a clean rebuild's placed database had two
-repeaters mirrored against r24's, and from 24abd47 the place stage leaves out the step that
-mirrored them (see Open), so a clean checkout builds a block close to r24, not equal to it;
+repeaters mirrored against r24's; from 24abd47 the place stage leaves out the step that
+mirrored them, and r25's clean placement equals the three others made since, byte for byte;
+from 8dd4a0b a clean checkout builds run r27, with the scan order on (see Open);
 `SIGNOFF_ARGS=--record` makes it the record run, and `SIGNOFF_JOBS` sets its cores).
 `make checks` runs the project's own checks, `make check-v1 V1_INPUT=<def>` judges the corner
 spacing of every V1 cut of a routed DEF over the whole die (sign-off's deck draws a sample of
