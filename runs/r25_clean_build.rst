@@ -116,9 +116,12 @@ Two misses, neither of which r24 had:
   ``net68818`` (36 pins), ``net68817`` (21), ``net68813`` (26) and ``net68819`` (26). The
   tree's gate copies put their enables on these nets. The SS pass's session counted 101 pins
   over the limit on the routed extraction before its repair, while repair_design, with
-  ``test_mode`` freed, found only one slew violation, and the session then counted none. The
-  cause of that difference is not yet known; r24's nets of the same names had 20 and 12 pins
-  and no miss.
+  ``test_mode`` freed, found only one slew violation, and the session then counted none. Since the count fell from 101 to none with one buffer inserted, the
+  repair must have timed these nets on other parasitics than the extraction, most likely its
+  own global-route estimates; that is an inference from the counts, not yet checked in a
+  session. r24's nets of the same names had 20 and 12 pins and no miss. A next step is to
+  count the slew misses on the extraction again after the SS pass's repair, and to buffer the
+  test-mode nets where they remain.
 
 Sign-off
 --------

@@ -39,7 +39,7 @@ view (-2.09 ps at `half_line[5].u_sram.group_zero[6]/SI`, -0.09 ps at
 clock net, inside a channel, where the plan allows no hold cell. The same view shows 107
 clock-gate test enables over the 320 ps slew limit at SS (worst 649.5 ps on `net68814`, whose
 one BUFx6f drives 51 gate enables against 20 in r24), which the ECO's SS pass did not see
-after its repair; its cause is not yet known. From commit 8dd4a0b the tree
+after its repair. From commit 8dd4a0b the tree
 stage puts each scan chain in order by clock net once the tree is built (flow/scan_order.tcl;
 trial r26, runs/r26_scan_order_trial.rst), which on r25's placement halved the hold cells and
 cut those in the channels by two thirds at global route. A clean checkout of main therefore
@@ -174,7 +174,8 @@ causes):
   five test-mode nets that the tree's gate copies load (`net68814`: 51 pins on one BUFx6f,
   worst 649.5 ps). The ECO's SS pass counted 101 such pins on the routed extraction before its
   repair, but repair_design, with `test_mode` freed, found one slew violation, and the session
-  counted none after it (runs/r25_clean_build.rst). r24's nets of the same names had 20 and
+  counted none after it, most likely because the repair timed those nets on its own
+  global-route estimates (an inference from the counts; runs/r25_clean_build.rst). r24's nets of the same names had 20 and
   12 pins and no miss. r27 is built from the same placement and tree, and will need the same
   look.
 - The ECO stopped in r25's SS pass with RSZ-0074: the global route of `_083063_`, unchanged
