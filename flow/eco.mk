@@ -26,18 +26,18 @@ $(FLOW_REPORTS)/eco_view/timing_view.txt: $(OUT)/route_hold.odb flow/timing_view
 $(OUT)/route_eco.odb: eco-route
 eco-route: route
 	$(call stage,eco,$(OUT)/route.odb $(ECO_SCRIPTS) flow/config.mk $(SDC_FILE),\
-	  mkdir -p $(ECO) && \
+	  mkdir -p $(ECO) && : > $(ECO_CARRIED) && \
 	  $(call run_step,eco_extract,$(OUT)/route.odb,$(ECO)/route.spef) && \
 	  mv $(LOGS)/eco_extract.log $(LOGS)/eco_extract_route.log && \
 	  echo "  eco clock" && ECO_CORNER=SS ECO_MODE=clock ECO_SPEF=$(ECO)/route.spef $(call run_eco,$(OUT)/route.odb,$(ECO)/eco_clock.odb,eco_clock) && \
-	  $(call eco_route,$(ECO)/eco_clock.odb,$(ECO)/eco_clock_routed.odb,eco_clock_route,clock) && \
+	  $(call eco_route,$(ECO)/eco_clock.odb,$(ECO)/eco_clock_routed.odb,eco_clock_route,clock,$(ECO_CARRIED)) && \
 	  python3 flow/spef_nets.py $(ECO)/eco_clock_routed.spef $(ECO)/eco_clock_nets.txt $(ECO)/eco_clock_nets.spef && \
 	  echo "  eco SS" && ECO_CORNER=SS ECO_SPEF=$(ECO)/eco_clock_routed.spef $(call run_eco,$(ECO)/eco_clock.odb,$(ECO)/eco_SS.odb,eco_SS) && \
 	  $(call run_step,eco_extract,$(ECO)/eco_SS.odb,$(ECO)/eco_SS.spef) && \
 	  echo "  eco FF" && ECO_CORNER=FF ECO_SPEF=$(ECO)/eco_SS.spef ECO_CLOCK_SPEF=$(ECO)/eco_clock_nets.spef $(call run_eco,$(ECO)/eco_SS.odb,$(ECO)/eco_FF.odb,eco_FF) && \
 	  $(call run_step,eco_extract,$(ECO)/eco_FF.odb,$(ECO)/eco_FF.spef) && \
 	  echo "  eco shift" && ECO_CORNER=FF ECO_MODE=shift ECO_SPEF=$(ECO)/eco_FF.spef ECO_CLOCK_SPEF=$(ECO)/eco_clock_nets.spef $(call run_eco,$(ECO)/eco_FF.odb,$(ECO)/eco_shift.odb,eco_shift) && \
-	  $(call eco_route,$(ECO)/eco_shift.odb,$(OUT)/route_eco.odb,eco_route,clock SS FF shift),\
+	  $(call eco_route,$(ECO)/eco_shift.odb,$(OUT)/route_eco.odb,eco_route,clock SS FF shift,$(ECO_CARRIED)),\
 	  $(OUT)/route_eco.odb)
 
 # $(1) input database, $(2) output database, $(3) log
@@ -49,28 +49,38 @@ run_eco = FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) $(OPENROAD) flow/eco.tcl > $(LOGS)/$(
 # one destroys that net's wires as well. ECO_ROUTE_NETS are destroyed from the first attempt:
 # _003297_, whose scan input upscaler_half.column_ends[4][49]/SI stopped the first detailed
 # route of the ECO with DRT-1231 in r20, r21 and r22 alike, and routed clean on the retry, at
-# a cost of about 15 minutes a run.
+# a cost of about 15 minutes a run; net48931_tree_0_989 and net48931_tree_0_860, scan-enable
+# nets of the half-line capture registers made at placement, which stopped r25's routes at
+# half_line[3].u_sram.rdata[102]/SE (every route of its ECO and hold pass) and
+# half_line[0].u_sram.rdata[28]/SE (its last ECO route), about 18 minutes an attempt.
+# Each net that stops a route is carried to the later routes of the ECO and of its hold pass
+# (ECO_CARRIED, ECO_CARRIED_NETS), which destroy its wires from their first attempt: in r25
+# the same net stopped each of them again.
 ECO_ROUTE_ATTEMPTS ?= 4
 ECO_ROUTE_MEMORY_GB ?= 28
-ECO_ROUTE_NETS ?= _003297_
+ECO_ROUTE_NETS ?= _003297_ net48931_tree_0_989 net48931_tree_0_860
+ECO_CARRIED = $(ECO)/route_carried_nets.txt
 
 # $(1) input database, $(2) output database (its extraction beside it, .spef), $(3) log name,
-# $(4) the passes whose congestion reports the route checks
-eco_route = nets="$(ECO_ROUTE_NETS)"; routed=0; \
+# $(4) the passes whose congestion reports the route checks, $(5) the file that takes the
+# carried nets for the routes after it (none for the hold pass's route, the last)
+eco_route = nets="$(ECO_ROUTE_NETS)"; carried="$$(cat $(ECO_CARRIED))" || exit 1; routed=0; \
   for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
     available=$$(free -g | awk "/^Mem:/ {print \$$7}"); \
     if [ $$available -lt $(ECO_ROUTE_MEMORY_GB) ]; then \
       echo "eco_route: $$available GB available, $(ECO_ROUTE_MEMORY_GB) GB needed"; exit 1; \
     fi; \
-    echo "  $(3) $$attempt$${nets:+, rerouting $$nets}"; \
-    if ECO_ROUTE_NAME=$(3) ECO_ROUTE_PASSES="$(4)" ECO_REROUTE_NETS="$$nets" FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) \
+    echo "  $(3) $$attempt, rerouting $$nets$${carried:+, carried $$carried}"; \
+    if ECO_ROUTE_NAME=$(3) ECO_ROUTE_PASSES="$(4)" ECO_REROUTE_NETS="$$nets" ECO_CARRIED_NETS="$$carried" \
+      FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) \
       openroad -threads $(ROUTE_CORES) -no_init -no_splash -exit flow/eco_route.tcl > $(LOGS)/$(3)_$$attempt.log 2>&1; then \
       routed=1; break; \
     fi; \
     if [ ! -s $(FLOW_REPORTS)/eco_route_retry.txt ]; then tail -n 30 $(LOGS)/$(3)_$$attempt.log; exit 1; fi; \
-    nets="$$nets $$(cat $(FLOW_REPORTS)/eco_route_retry.txt)"; \
+    carried="$$carried $$(cat $(FLOW_REPORTS)/eco_route_retry.txt)"; \
   done; \
-  [ $$routed = 1 ] || { echo "eco_route: DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
+  [ $$routed = 1 ] || { echo "eco_route: DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }$(if $(5),; \
+  echo $$carried > $(5))
 
 # POST-ROUTE HOLD PASS
 # On the ECO's routed database and extraction (flow/eco_hold.tcl): an SS session lists the
@@ -81,7 +91,7 @@ eco_route = nets="$(ECO_ROUTE_NETS)"; routed=0; \
 ECO_HOLD_SCRIPTS = $(addprefix flow/,corner_libs.tcl clock_report.tcl eco_hold.tcl corners.tcl eco_route.tcl)
 $(OUT)/route_hold.odb: eco-hold
 eco-hold: eco-route
-	$(call stage,eco_hold,$(OUT)/route_eco.odb $(OUT)/route_eco.spef $(ECO_HOLD_SCRIPTS) flow/config.mk $(SDC_FILE),\
+	$(call stage,eco_hold,$(OUT)/route_eco.odb $(OUT)/route_eco.spef $(ECO_CARRIED) $(ECO_HOLD_SCRIPTS) flow/config.mk $(SDC_FILE),\
 	  mkdir -p $(ECO) && \
 	  echo "  eco hold SS" && ECO_CORNER=SS ECO_SPEF=$(OUT)/route_eco.spef $(call run_eco_hold,eco_hold_SS) && \
 	  echo "  eco hold FF" && ECO_CORNER=FF ECO_SPEF=$(OUT)/route_eco.spef $(call run_eco_hold,eco_hold_FF) && \

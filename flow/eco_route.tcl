@@ -22,6 +22,25 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
     }
   }
 }
+# ECO_CARRIED_NETS lists the nets that stopped an earlier route of the ECO or its hold pass, on
+# another database (in r25 net48931_tree_0_989 stopped each of the four routes once, at
+# half_line[3].u_sram.rdata[102]/SE, at about 18 minutes a time). A pass after that route can
+# have removed such a net; it is then listed here and left, since it has no wires to destroy.
+if {[info exists ::env(ECO_CARRIED_NETS)]} {
+  foreach net_name $::env(ECO_CARRIED_NETS) {
+    if {[info exists ::env(ECO_REROUTE_NETS)] && $net_name in $::env(ECO_REROUTE_NETS)} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      puts "carried net $net_name is no longer in the database: nothing to destroy"
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # ENTRY CHECK
 # Every net that the ECO passes left without wires needs a guide from their incremental
