@@ -29,20 +29,31 @@ eco-route: route
 	  mkdir -p $(ECO) && : > $(ECO_CARRIED) && \
 	  $(call run_step,eco_extract,$(OUT)/route.odb,$(ECO)/route.spef) && \
 	  mv $(LOGS)/eco_extract.log $(LOGS)/eco_extract_route.log && \
-	  echo "  eco clock" && ECO_CORNER=SS ECO_MODE=clock ECO_SPEF=$(ECO)/route.spef $(call run_eco,$(OUT)/route.odb,$(ECO)/eco_clock.odb,eco_clock) && \
+	  echo "  eco clock" && $(call run_eco,$(OUT)/route.odb,$(ECO)/eco_clock.odb,eco_clock,ECO_CORNER=SS ECO_MODE=clock ECO_SPEF=$(ECO)/route.spef) && \
 	  $(call eco_route,$(ECO)/eco_clock.odb,$(ECO)/eco_clock_routed.odb,eco_clock_route,clock,$(ECO_CARRIED)) && \
 	  python3 flow/spef_nets.py $(ECO)/eco_clock_routed.spef $(ECO)/eco_clock_nets.txt $(ECO)/eco_clock_nets.spef && \
-	  echo "  eco SS" && ECO_CORNER=SS ECO_SPEF=$(ECO)/eco_clock_routed.spef $(call run_eco,$(ECO)/eco_clock.odb,$(ECO)/eco_SS.odb,eco_SS) && \
+	  echo "  eco SS" && $(call run_eco,$(ECO)/eco_clock.odb,$(ECO)/eco_SS.odb,eco_SS,ECO_CORNER=SS ECO_SPEF=$(ECO)/eco_clock_routed.spef) && \
 	  $(call run_step,eco_extract,$(ECO)/eco_SS.odb,$(ECO)/eco_SS.spef) && \
-	  echo "  eco FF" && ECO_CORNER=FF ECO_SPEF=$(ECO)/eco_SS.spef ECO_CLOCK_SPEF=$(ECO)/eco_clock_nets.spef $(call run_eco,$(ECO)/eco_SS.odb,$(ECO)/eco_FF.odb,eco_FF) && \
+	  echo "  eco FF" && $(call run_eco,$(ECO)/eco_SS.odb,$(ECO)/eco_FF.odb,eco_FF,ECO_CORNER=FF ECO_SPEF=$(ECO)/eco_SS.spef ECO_CLOCK_SPEF=$(ECO)/eco_clock_nets.spef) && \
 	  $(call run_step,eco_extract,$(ECO)/eco_FF.odb,$(ECO)/eco_FF.spef) && \
-	  echo "  eco shift" && ECO_CORNER=FF ECO_MODE=shift ECO_SPEF=$(ECO)/eco_FF.spef ECO_CLOCK_SPEF=$(ECO)/eco_clock_nets.spef $(call run_eco,$(ECO)/eco_FF.odb,$(ECO)/eco_shift.odb,eco_shift) && \
+	  echo "  eco shift" && $(call run_eco,$(ECO)/eco_FF.odb,$(ECO)/eco_shift.odb,eco_shift,ECO_CORNER=FF ECO_MODE=shift ECO_SPEF=$(ECO)/eco_FF.spef ECO_CLOCK_SPEF=$(ECO)/eco_clock_nets.spef) && \
 	  $(call eco_route,$(ECO)/eco_shift.odb,$(OUT)/route_eco.odb,eco_route,clock SS FF shift,$(ECO_CARRIED)),\
 	  $(OUT)/route_eco.odb)
 
-# $(1) input database, $(2) output database, $(3) log
-run_eco = FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) $(OPENROAD) flow/eco.tcl > $(LOGS)/$(3).log 2>&1 \
-  || { tail -n 30 $(LOGS)/$(3).log; exit 1; }
+# $(1) input database, $(2) output database, $(3) log, $(4) the pass's settings. A pass stopped by RSZ-0074 (a net whose
+# global route misses a pin) has written the net to its list, $(ECO)/$(3)_stale_nets.txt, and
+# runs again in a new session with the nets of the list dont_touch, at most five sessions; the
+# stopped sessions' logs are kept as $(3)_stopped_N.log.
+run_eco = : > $(ECO)/$(3)_stale_nets.txt; \
+  for session in 1 2 3 4 5; do \
+    if $(4) ECO_STALE_NETS_FILE=$(ECO)/$(3)_stale_nets.txt FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) \
+      $(OPENROAD) flow/eco.tcl > $(LOGS)/$(3).log 2>&1; then break; fi; \
+    if [ $$session = 5 ] || ! grep -q "stale global route: RSZ-0074 on net" $(LOGS)/$(3).log; then \
+      tail -n 30 $(LOGS)/$(3).log; exit 1; \
+    fi; \
+    mv $(LOGS)/$(3).log $(LOGS)/$(3)_stopped_$$session.log; \
+    echo "  $(3): stopped by RSZ-0074 on $$(tail -n 1 $(ECO)/$(3)_stale_nets.txt), runs again with it dont_touch"; \
+  done
 
 # A detailed route of this block takes about 23 GB, so each attempt starts only with
 # ECO_ROUTE_MEMORY_GB available. An attempt stopped by DRT-1231 names its net, and the next

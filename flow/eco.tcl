@@ -830,31 +830,50 @@ proc end_incremental_route {} {
 # route does not reach all of the net's pins. In r25's SS pass, _083063_ (the output of
 # _139684_, 60 um east of its seven loads, unchanged since global routing and routed in
 # detail) stopped repair_design in its first iteration. Such a net is set dont_touch, so that
-# repair leaves it as routed, with its extracted parasitics in the timing, and the repair runs
-# again; at most ten nets a pass, each listed. They are freed before the database is written.
+# repair leaves it as routed, with its extracted parasitics in the timing; they are freed
+# before the database is written, and listed in the pass's report.
+# The pass then runs again in a new session, not in this one: after the stopped repair the
+# timing no longer sees the extraction, even with the parasitics read again (in r25 the retry
+# in the same session found 1 slew violation, and the routed view kept 107 pins over the limit
+# on five test-mode nets of clock-gate test enables, up to 660 ps on the extraction; in a new
+# session with _083063_ dont_touch from the start, repair_design finds and repairs 6 nets, those
+# five among them). ECO_STALE_NETS_FILE lists the nets named so far in this pass: each is set
+# dont_touch here, and a new one is written to it before the pass stops (flow/eco.mk runs the
+# pass again, at most five sessions).
 set stale_route_nets {}
-proc repair_around_stale_routes {command} {
-  global stale_route_nets
-  for {set attempt 1} {$attempt <= 11} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {uplevel 1 $command} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text -> name]} {
-      error $message
-    }
-    if {[llength $stale_route_nets] >= 10} {
-      error "more than ten nets whose global route misses a pin: $stale_route_nets $name"
-    }
-    if {$name in $stale_route_nets} {
-      error "net $name stopped repair again after it was set dont_touch"
-    }
-    lappend stale_route_nets $name
-    set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
-    puts "stale global route: net $name is left out of repair, which runs again"
+set stale_file $::env(ECO_STALE_NETS_FILE)
+if {![file exists $stale_file]} {
+  error "no list of the nets whose global route misses a pin: $stale_file"
+}
+set in [open $stale_file]
+foreach name [read $in] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "$stale_file names $name, which the database does not hold"
   }
+  lappend stale_route_nets $name
+  set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
+  puts "stale global route: net $name is left out of repair"
+}
+close $in
+proc repair_around_stale_routes {command} {
+  global stale_route_nets stale_file
+  utl::teeStringBegin
+  set failed [catch {uplevel 1 $command} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text -> name]} {
+    error $message
+  }
+  if {$name in $stale_route_nets} {
+    error "net $name stopped repair again after it was set dont_touch"
+  }
+  set out [open $stale_file a]
+  puts $out [list $name]
+  close $out
+  error "stale global route: RSZ-0074 on net $name, written to $stale_file; the pass runs again with it dont_touch"
 }
 
 # REPAIR
