@@ -6,8 +6,12 @@ CTS_SCRIPTS = $(addprefix flow/,corners.tcl clock_report.tcl cts.tcl cts_repair.
 # places where the later one is clocked more than SCAN_ORDER_SKEW ps later at the fast corner
 # (SCAN_ORDER_CHANNEL_SKEW inside the macro channels). Both thresholds are part of the stage's
 # commands, and so of its key. With SCAN_ORDER empty the stage's inputs and commands, and so
-# its key, are those of runs r20 to r25.
-SCAN_ORDER ?= 1
+# its key, are those of runs r20 to r25. It is off: r27, a clean build with it on (0 ps in the
+# channels), left -57.4 ps of hold at FF at 98 endpoints after global routing, where r25 left
+# -35.3 ps at 48, because the clock arrivals that the order is judged on, at the tree stage,
+# are not those of global routing (the capture gate clk_icg_54_13 of half_line[0], 131 ps
+# after its chain neighbour there).
+SCAN_ORDER ?=
 SCAN_ORDER_SKEW ?= 10
 SCAN_ORDER_CHANNEL_SKEW ?= 0
 CTS_SCRIPTS += $(if $(SCAN_ORDER),flow/scan_order.tcl)
