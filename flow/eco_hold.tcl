@@ -13,8 +13,21 @@
 # 0.27 um like BUFx2), so that the cell stays where it is and no cell grows in a channel. The
 # platform's dont-use list bars the HB cells from the resizer's own choice; here they are
 # chosen by slack, one cell an endpoint.
+# An endpoint still short of hold_target after that, whose worst hold path is launched by a
+# flip-flop of LVT or SLVT, has that flip-flop swapped for its RVT variant, which launches
+# later: in r25 the two endpoints that missed hold at FF (half_line[5].u_sram.group_zero[6]/SI,
+# -2.09 ps, and u_half_buffer.readable[5]/SI, -0.09 ps) are scan inputs in a macro channel,
+# driven straight from a capture register (SDFHx1, LVT) in the channel, with no hold buffer on
+# the path and no room for one. The variants differ only in their threshold-voltage layers
+# (same footprint, pins and obstructions in the kit's LEF), so the cell stays where it is and
+# its routed wires stay as they are; the clock pin's capacitance differs by 0.02 fF at FF
+# (0.540 against 0.520 fF for SDFHx1), against some 25 fF on a clock leaf. The swap is made
+# only where the flip-flop's paths keep vt_setup_guard of setup slack at SS, in and out (the
+# RVT cell is slower and needs more setup), only where it brings the endpoint nearer
+# hold_target, and is undone if hold at the flip-flop's own inputs falls below hold_target.
 #   ECO_CORNER SS: writes the endpoints within setup_guard of a setup miss at SS, which the FF
-#                  session leaves alone (it sees no slow setup).
+#                  session leaves alone (it sees no slow setup), and the worst setup slack at
+#                  SS into and out of each flip-flop of LVT or SLVT.
 #   ECO_CORNER FF: makes the swaps, legalizes the grown cells and global-routes their nets;
 #                  writes FLOW_OUTPUT and hold_swaps.txt beside it (one line a swap), empty
 #                  when nothing was swapped.
@@ -26,6 +39,8 @@ if {$corner ni {SS FF}} {
 set reports $::env(FLOW_REPORTS)
 set work [file dirname $::env(FLOW_OUTPUT)]
 set guard_file [file join $work hold_setup_guard.txt]
+set vt_guard_file [file join $work hold_vt_guard.txt]
+set vt_setup_guard 50.0
 set swap_file [file join $work hold_swaps.txt]
 set hold_threshold 2.0
 set hold_target 5.0
@@ -80,6 +95,35 @@ if {$corner eq "SS"} {
   }
   close $out
   puts "setup guard: $count endpoints within $setup_guard ps of a setup miss at SS"
+  # Flip-flops of LVT or SLVT: the worst setup slack through their data inputs and through
+  # their outputs
+  set out [open $vt_guard_file w]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set in_slack 1e30
+    set out_slack 1e30
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set slack [get_property [db_to_sta $iterm] slack_max]
+      if {$slack eq "INF" || $slack eq ""} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set out_slack [expr {min($out_slack, $slack)}]
+      } elseif {[$iterm isInputSignal]} {
+        set in_slack [expr {min($in_slack, $slack)}]
+      }
+    }
+    puts $out [list [$inst getName] $in_slack $out_slack]
+    incr count
+  }
+  close $out
+  puts "setup guard: worst setup slack at SS of $count flip-flops of LVT or SLVT"
   exit
 }
 
@@ -200,12 +244,14 @@ if {[[$db findMaster HB2xp67_ASAP7_75t_R] getWidth] != [[$db findMaster BUFx2_AS
 # timer up to date, and the paths found before it are then gone (a crash in
 # sta::Path::vertex in the first run of this pass).
 set candidates {}
+set pin_of {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_threshold -group_path_count 1000000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[$pin is_top_level_port] || [dict exists $excluded [pin_name $pin]]} {
     continue
   }
   lappend candidates [list $pin [get_property $path slack] [hold_buffers $path]]
+  dict set pin_of [get_full_name $pin] $pin
 }
 global_route -start_incremental
 set swaps {}
@@ -251,6 +297,77 @@ foreach candidate $candidates {
     puts [format "hold endpoint left at %.2f ps (from %.2f): %s" $slack $before [get_full_name $pin]]
   }
 }
+
+# LAUNCHING FLIP-FLOPS, RVT
+if {![file exists $vt_guard_file]} {
+  error "no setup slacks of the flip-flops from the SS session: $vt_guard_file"
+}
+set vt_slacks {}
+set in [open $vt_guard_file]
+while {[gets $in line] >= 0} {
+  lassign $line name in_slack out_slack
+  dict set vt_slacks $name [list $in_slack $out_slack]
+}
+close $in
+proc input_hold {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]
+        && [[$iterm getMTerm] getName] ne "CLK"} {
+      set slack [get_property [db_to_sta $iterm] slack_min]
+      if {$slack ne "INF" && $slack ne ""} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+set vt_swaps {}
+set still_left {}
+foreach endpoint $left {
+  lassign $endpoint name before slack
+  set pin [dict get $pin_of $name]
+  set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  set start [get_property $path startpoint]
+  set kept 0
+  if {![$start is_top_level_port]} {
+    set inst [[sta::sta_to_db_pin $start] getInst]
+    set original [$inst getMaster]
+    if {[regexp {^(.*)_ASAP7_75t_(L|SL)$} [$original getName] -> base]
+        && [dict exists $vt_slacks [$inst getName]] && ![dict exists $swapped [$inst getName]]} {
+      lassign [dict get $vt_slacks [$inst getName]] in_slack out_slack
+      set rvt [$db findMaster ${base}_ASAP7_75t_R]
+      if {$rvt eq "NULL"} {
+        error "the libraries hold no ${base}_ASAP7_75t_R"
+      }
+      if {min($in_slack, $out_slack) < $vt_setup_guard} {
+        puts [format "hold endpoint %s: its launching flip-flop %s has %.1f / %.1f ps of setup slack at SS, less than %.1f: not swapped" \
+          $name [$inst getName] $in_slack $out_slack $vt_setup_guard]
+      } else {
+        set inputs_before [input_hold $inst]
+        $inst swapMaster $rvt
+        set trial [endpoint_slack $pin]
+        set inputs_after [input_hold $inst]
+        if {$trial > $slack && $inputs_after >= min($inputs_before, $hold_target)} {
+          dict set swapped [$inst getName] 1
+          lappend vt_swaps [list [$inst getName] [$original getName] [$rvt getName] [in_channel [$inst getBBox]] \
+            $name [format %.2f $before] [format %.2f $trial]]
+          puts [format "hold swap: launching flip-flop %s %s -> %s at %s, %.2f -> %.2f ps (its own inputs %.2f -> %.2f ps)" \
+            [$inst getName] [$original getName] [$rvt getName] $name $slack $trial $inputs_before $inputs_after]
+          set slack $trial
+          set kept 1
+        } else {
+          $inst swapMaster $original
+          puts [format "hold endpoint %s: RVT %s gives %.2f ps (inputs %.2f ps): undone" $name [$inst getName] $trial $inputs_after]
+        }
+      }
+    }
+  }
+  if {$slack < $hold_target} {
+    lappend still_left [list $name $before [format %.2f $slack]]
+  }
+}
+set left $still_left
 
 # LEGALIZATION
 # Only the grown cells move, outside the channels: every other cell is locked, and hard
@@ -316,7 +433,7 @@ foreach swap $swaps {
   incr channel_swaps [lindex $swap 3]
 }
 set out [open $swap_file w]
-foreach swap $swaps {
+foreach swap [concat $swaps $vt_swaps] {
   puts $out $swap
 }
 close $out
@@ -324,6 +441,10 @@ set out [open $reports/eco_hold.txt w]
 puts $out "eco hold: [llength $candidates] endpoints within $hold_threshold ps of a hold miss at FF (routed parasitics), [llength $swaps] hold buffers swapped ($channel_swaps in macro channels, same width; [llength $grown] grown and legalized outside them), $nets nets routed again"
 foreach swap $swaps {
   puts $out "eco hold: swap $swap"
+}
+puts $out "eco hold: [llength $vt_swaps] launching flip-flops swapped to RVT in place, their wires kept"
+foreach swap $vt_swaps {
+  puts $out "eco hold: rvt $swap"
 }
 puts $out "eco hold: [llength $left] endpoints below $hold_target ps after the swaps"
 foreach endpoint $left {

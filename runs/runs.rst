@@ -309,6 +309,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - not routed
      - not measured
      - r26_scan_order_trial.rst
+   * - r27
+     - 5bad727
+     - clean checkout of 8dd4a0b (scan order on, 0 ps in the channels) to global route; stopped in detailed routing; scan order off by default again from 2a9a75c
+     - -5.8 (SS, global route, 6 endpoints)
+     - -7.7
+     - not timed apart
+     - -57.4 (FF, global route, 98 endpoints; r25: -35.3 at 48)
+     - 0
+     - not routed
+     - not measured
+     - r27_scan_order_clean_build.rst
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 
