@@ -93,7 +93,9 @@ test or run exists and passes.
        ECO's hold passes put none there (r23), and the post-route hold pass swaps 9 of them
        for HB2xp67 of the same width in place, adding and moving none (r24); on r25's
        placement, the scan chains put in order by clock net after the tree (r26, to global
-       route) leave 192 hold cells in channels, against 571 without it
+       route) leave 192 hold cells in channels, against 571 without it, but a clean build
+       with that order (r27) misses hold at FF by 57.4 ps after global routing, so the flow
+       keeps the placement's order; not met
    * - DR-11
      - At FF a channel register and test multiplexer give 58 ps against the macro's 65 ps hold
        need on about 3,550 inputs.

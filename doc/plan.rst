@@ -481,17 +481,22 @@ from it. After the last detailed route, the post-route hold pass swaps a hold bu
 drives one path alone for HB2xp67, HB3xp67 or HB4xp67 (RVT) where its endpoint is within 2 ps
 of a hold miss at FF on the routed parasitics; in a macro channel only HB2xp67, which has
 BUFx2's width, so that no cell in a channel moves or grows (run r24: 15 swaps, 9 of them in
-channels).
+channels). An endpoint still short of 5 ps then has the flip-flop that launches its worst path
+swapped from LVT or SLVT to RVT in place, where that flip-flop keeps 50 ps of setup slack at
+SS: the variants share footprint and pins, so nothing moves (the flip-flop's nets are routed
+again with the pass's other nets). This serves
+the scan inputs in the channels that a capture register in the channel drives straight, with
+no hold buffer to swap and no room for one (r25's two misses at FF).
 
 Scan
 ----
 
 Flip-flops are swapped for scan flip-flops after synthesis by the project's script and stitched
-by placement into 24 chains within 5% of each other. Once the clock tree is built, each chain
-keeps its flip-flops and its two ends and is put in order again by clock net: the flip-flops
-of one clock net follow one another on the chain's way out and on its way back, and a clock
-net clocked more than 10 ps later at FF than the one before it (0 ps inside the macro
-channels) takes its place, so that few scan connections launch early into a late capture and
-need a hold cell (run r26: 2,772 hold cells after global routing instead of 5,219, 192 in the
-channels instead of 571). Reset synchronizer flip-flops stay out of
-the chains.
+by placement into 24 chains within 5% of each other, and the chains keep that order. A stage
+that puts each chain in order again by clock net once the tree is built (the flip-flops of one
+clock net in a row on the chain's way out and on its way back, a clock net clocked more than
+10 ps later at FF than the one before it taking its place) is in the flow but off: on r25's
+placement it cut the hold cells after global routing from 5,219 to 2,772 (run r26), but with
+0 ps inside the macro channels a clean build left hold at FF after global routing at -57.4 ps
+against -35.3 ps (run r27), because it orders by the tree stage's clock arrivals, which are
+not those of global routing. Reset synchronizer flip-flops stay out of the chains.

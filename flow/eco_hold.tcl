@@ -19,8 +19,12 @@
 # -2.09 ps, and u_half_buffer.readable[5]/SI, -0.09 ps) are scan inputs in a macro channel,
 # driven straight from a capture register (SDFHx1, LVT) in the channel, with no hold buffer on
 # the path and no room for one. The variants differ only in their threshold-voltage layers
-# (same footprint, pins and obstructions in the kit's LEF), so the cell stays where it is and
-# its routed wires stay as they are; the clock pin's capacitance differs by 0.02 fF at FF
+# (same footprint, pins and obstructions in the kit's LEF), so the cell stays where it is. Its
+# nets are routed again all the same: the incremental global route, open during the swaps,
+# takes their wires at its end (in r28 the 30 nets of the 6 swapped flip-flops, 6 clock
+# leaves among them, routed in detail again with the pass's other nets; each leaf kept its
+# layers, M2 to M4 and M5 for the one that had it, and its length within 2 um). The clock
+# pin's capacitance differs by 0.02 fF at FF
 # (0.540 against 0.520 fF for SDFHx1), against some 25 fF on a clock leaf. The swap is made
 # only where the flip-flop's paths keep vt_setup_guard of setup slack at SS, in and out (the
 # RVT cell is slower and needs more setup), only where it brings the endpoint nearer
@@ -442,7 +446,7 @@ puts $out "eco hold: [llength $candidates] endpoints within $hold_threshold ps o
 foreach swap $swaps {
   puts $out "eco hold: swap $swap"
 }
-puts $out "eco hold: [llength $vt_swaps] launching flip-flops swapped to RVT in place, their wires kept"
+puts $out "eco hold: [llength $vt_swaps] launching flip-flops swapped to RVT in place, their nets routed again"
 foreach swap $vt_swaps {
   puts $out "eco hold: rvt $swap"
 }

@@ -149,5 +149,22 @@ without editing the script, and its stop on a clock pin without an arrival.
 
 The ECO's guard for nets whose global route misses a pin (d2a22ff) was seen to act once, on
 r25's SS pass, where it left ``_083063_`` out of repair and the pass ran to its end (exit code
-0). Its stops on a net that stops repair again after being set dont_touch, and on more than
-ten such nets in one pass, have not been seen to fail: no input is known that reaches them.
+0). It retried the repair in the same session, on timing that had lost the extraction (see
+runs/r28_eco_rerun.rst). From 1efcbdf a pass stopped by RSZ-0074 writes the net to its list
+and ends, and flow/eco.mk runs it again in a new session with the listed nets dont_touch.
+That stop was seen on r25's SS-pass input (``eco/eco_clock.odb`` and its extraction, by hand
+at three threads, a copy of flow/eco.tcl cut after the repair): the first session ended with
+exit code 1 and ``stale global route: RSZ-0074 on net _083063_, written to .../stale.txt; the
+pass runs again with it dont_touch``, and the second ran to its end. The stop on a list that
+names a net the database does not hold, on the same input with the list holding
+``no_such_net``, at one thread: ``.../stale_bad.txt names no_such_net, which the database does
+not hold`` (exit code 1). Not seen to fail: the stop on a net that stops repair again after
+being set dont_touch, and flow/eco.mk's stop after five sessions; no input is known that
+reaches them.
+
+The post-route hold pass's swap of launching flip-flops to RVT (d719865) stops in its FF
+session when the SS session's list of flip-flop setup slacks is missing. Run by hand at one
+thread on r25's ECO database and extraction, in a folder with the setup guard but without
+``hold_vt_guard.txt``: ``no setup slacks of the flip-flops from the SS session:
+.../hold_vt_guard.txt`` (exit code 1). Not seen to fail: its stop on a library without the
+RVT variant of a flip-flop, which needs an edited copy of the kit's files.

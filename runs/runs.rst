@@ -320,6 +320,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - not routed
      - not measured
      - r27_scan_order_clean_build.rst
+   * - r28
+     - 5bad727
+     - r25's clean build folder, stages to detailed route unchanged, ECO (1efcbdf: RSZ-0074 pass run again in a new session) and hold pass (d719865: launching flip-flops to RVT) run again; final; record run
+     - +17.3 (SS, routed view)
+     - 0
+     - +17.3
+     - +2.5 (FF, routed view, every mode); +4.4 SS, +6.3 TT
+     - 0
+     - router 0 markers; no pin over the slew limit (worst 315.0 ps at SS)
+     - not measured
+     - r28_eco_rerun.rst, r28_routed.png, r28_excerpts.txt
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 
