@@ -99,7 +99,7 @@ eco_route = nets="$(ECO_ROUTE_NETS)"; carried="$$(cat $(ECO_CARRIED))" || exit 1
 # a hold miss for delay cells, timed on the routed parasitics. The swapped cells' nets are then
 # routed in detail and extracted. With no swap, the ECO's database and extraction go on as
 # they are.
-ECO_HOLD_SCRIPTS = $(addprefix flow/,corner_libs.tcl clock_report.tcl eco_hold.tcl corners.tcl eco_route.tcl)
+ECO_HOLD_SCRIPTS = $(addprefix flow/,corner_libs.tcl clock_report.tcl eco_hold.tcl v1_cuts.tcl corners.tcl eco_route.tcl)
 $(OUT)/route_hold.odb: eco-hold
 eco-hold: eco-route
 	$(call stage,eco_hold,$(OUT)/route_eco.odb $(OUT)/route_eco.spef $(ECO_CARRIED) $(ECO_HOLD_SCRIPTS) flow/config.mk $(SDC_FILE),\

@@ -29,10 +29,13 @@
 # only where the flip-flop's paths keep vt_setup_guard of setup slack at SS, in and out (the
 # RVT cell is slower and needs more setup), only where it brings the endpoint nearer
 # hold_target, and is undone if hold at the flip-flop's own inputs falls below hold_target.
+# Last, a cell whose own V1 cuts lie too close to a routed V1 of its nets moves one site
+# along its row (see CELLS BESIDE A ROUTED V1).
 #   ECO_CORNER SS: writes the endpoints within setup_guard of a setup miss at SS, which the FF
 #                  session leaves alone (it sees no slow setup), and the worst setup slack at
 #                  SS into and out of each flip-flop of LVT or SLVT.
-#   ECO_CORNER FF: makes the swaps, legalizes the grown cells and global-routes their nets;
+#   ECO_CORNER FF: makes the swaps and moves, legalizes the grown cells and global-routes
+#                  their nets;
 #                  writes FLOW_OUTPUT and hold_swaps.txt beside it (one line a swap), empty
 #                  when nothing was swapped.
 suppress_message STA 1212
@@ -373,6 +376,93 @@ foreach endpoint $left {
 }
 set left $still_left
 
+# CELLS BESIDE A ROUTED V1
+# As in the ECO's clock pass (flow/eco.tcl), a cell whose own V1 cuts lie closer than v1_limit
+# corner to corner to a routed V1 of one of its nets moves one site along its row (two at
+# most), to a free side, and its nets are routed again, so that the router reaches its pins
+# from another access point. The clock pass does this on the ECO's input; the routes after it
+# can make new such pairs: r28's ECO route left one, a V1 of clk_tile_92 20.6 nm from a cut of
+# clk_icg_25_5 (ICGx8DC) at (287.208, 59.580), sign-off's one drc marker (V1.S.2) of that run.
+# A cell in a macro channel may move along its row too, since it keeps its width.
+source flow/v1_cuts.tcl
+set v1_limit 23
+set v1_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [dict exists $v1_masters [$master getName]]} {
+    continue
+  }
+  set has_v1 0
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "V1"} {
+          set has_v1 1
+        }
+      }
+    }
+  }
+  dict set v1_masters [$master getName] $has_v1
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set v1_checked 0
+set close_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $v1_masters [[$inst getMaster] getName]] || ![dict get $v1_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr v1_checked
+  set own [cell_v1_cuts $inst]
+  foreach cut [routed_v1_cuts $inst] {
+    foreach mine $own {
+      set distance [corner_distance $cut $mine]
+      if {$distance >= 0 && $distance < $v1_limit} {
+        puts [format "V1 corner spacing: %s (%s) %.1f nm from a V1 of %s at (%.3f, %.3f)" \
+          [$inst getName] [[$inst getMaster] getName] $distance [lindex $cut 4] \
+          [expr {[lindex $cut 0] / 1000.0}] [expr {[lindex $cut 1] / 1000.0}]]
+        dict set close_cells [$inst getName] 1
+      }
+    }
+  }
+}
+puts "V1 corner spacing: [dict size $close_cells] of $v1_checked cells with V1 cuts of their own"
+set v1_moves {}
+set v1_left {}
+foreach name [dict keys $close_cells] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set moved_to ""
+  foreach step [list $site_width -$site_width [expr {2 * $site_width}] [expr {-2 * $site_width}]] {
+    set x0 [expr {[$box xMin] + $step}]
+    set x1 [expr {[$box xMax] + $step}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set free 0
+        break
+      }
+    }
+    if {$free && [[$block getCoreArea] xMin] <= $x0 && $x1 <= [[$block getCoreArea] xMax]} {
+      set moved_to [expr {$x + $step}]
+      break
+    }
+  }
+  if {$moved_to eq ""} {
+    puts "V1 corner spacing: $name has no free site beside it within two sites, left in place"
+    lappend v1_left $name
+    continue
+  }
+  $inst setLocation $moved_to $y
+  lappend v1_moves [list $name [[$inst getMaster] getName] [[$inst getMaster] getName] [in_channel [$inst getBBox]] \
+    moved [format %.3f [expr {($moved_to - $x) / 1000.0}]] um]
+  puts [format "V1 corner spacing: %s moves %.3f um along its row" $name [expr {($moved_to - $x) / 1000.0}]]
+}
+
 # LEGALIZATION
 # Only the grown cells move, outside the channels: every other cell is locked, and hard
 # blockages cover the channels. A swap in a channel keeps its width and is not moved.
@@ -412,7 +502,7 @@ if {[llength $grown]} {
 # The nets of each swapped cell lose their wires and are global-routed again; the router
 # then routes them in detail (flow/eco_route.tcl).
 set nets 0
-foreach swap $swaps {
+foreach swap [concat $swaps $v1_moves] {
   set inst [$block findInst [lindex $swap 0]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -437,7 +527,7 @@ foreach swap $swaps {
   incr channel_swaps [lindex $swap 3]
 }
 set out [open $swap_file w]
-foreach swap [concat $swaps $vt_swaps] {
+foreach swap [concat $swaps $vt_swaps $v1_moves] {
   puts $out $swap
 }
 close $out
@@ -449,6 +539,13 @@ foreach swap $swaps {
 puts $out "eco hold: [llength $vt_swaps] launching flip-flops swapped to RVT in place, their nets routed again"
 foreach swap $vt_swaps {
   puts $out "eco hold: rvt $swap"
+}
+puts $out "eco hold: [llength $v1_moves] cells moved off a routed V1 closer than $v1_limit nm corner to corner ($v1_checked cells with V1 cuts of their own checked)"
+foreach move $v1_moves {
+  puts $out "eco hold: v1 $move"
+}
+foreach name $v1_left {
+  puts $out "eco hold: v1 left in place, no free site within two sites: $name"
 }
 puts $out "eco hold: [llength $left] endpoints below $hold_target ps after the swaps"
 foreach endpoint $left {

@@ -89,3 +89,26 @@ Weaknesses found
 - The SS pass put 3 slew buffers in macro channels. The plan keeps hold cells out of the
   channels and says nothing of other cells; this is listed, not changed.
 - The hold pass's margin at FF is small: +2.5 ps on the routed view.
+
+The V1 pair of the record run (r28b)
+------------------------------------
+
+r28's record run ended SIGNOFF FAIL on drc, with one V1.S.2 marker at (287.23, 59.57). The
+project's check over the whole die (``make check-v1`` on the final DEF) finds that one pair
+and no other: a V1 of ``clk_tile_92`` 20.6 nm corner to corner from a cut of
+``clk_icg_25_5`` (ICGx8DC, SLVT). It is already in the ECO's routed database
+(``route_eco.odb``, the same check on its DEF), so the ECO's last route made it, after the
+clock pass had moved the three gates of such pairs on the ECO's input.
+
+From the commit after r28 the post-route hold pass moves a cell whose own V1 cuts lie that
+close to a routed V1 of its nets one site along its row, as the clock pass does, and its
+route takes the cell's nets again. Run r28b is that hold pass, by hand in a scratch folder, on
+r28's ECO database and extraction (SS and FF sessions at three threads, the route at six):
+
+- ``V1 corner spacing: clk_icg_25_5 (ICGx8DC_ASAP7_75t_SL) 20.6 nm from a V1 of clk_tile_92
+  at (287.208, 59.580)``; 1 of 23,045 cells with V1 cuts of their own; it moved 0.054 um;
+- the same 5 buffer swaps and 6 RVT swaps as r28, 47 nets routed in detail, 0 router markers;
+- check-v1 on the routed DEF: no V1 pair closer than 23 nm over the die (418,588 V1 cuts);
+- the flow's routed view of it: the same figures as r28's to 0.1 ps in every mode and corner.
+
+r28b was not taken through the final stage or a record run of ``signoff``.
