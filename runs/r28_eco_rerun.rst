@@ -7,8 +7,23 @@ runs/r25_clean_build.rst) with the clone pulled to commit 2a9a75c and then d7198
 unchanged by content (2a9a75c turns the scan order off again, which gives r25's tree stage
 exactly), so the ECO, the post-route hold pass and the final stage ran again with the flow of
 1efcbdf and d719865. d719865 was pulled in during the ECO, before the hold pass began; it
-changes flow/eco_hold.tcl, runs/ and no file that the ECO reads. The record run of
-``make signoff`` was made in the same checkout (see runs/signoff.csv and the README).
+changes flow/eco_hold.tcl, runs/ and no file that the ECO reads. The record run, ``make
+signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``, was made in the same
+checkout at d719865 (1 h 52 min for sign-off, then the project's own checks); nothing in the
+checkout was edited while it ran.
+
+Record run
+----------
+
+``SIGNOFF FAIL nyons_fvu (not signed off): 28 passed; failed: drc; not applicable: frozen,
+antenna, rebuilt, levels, record``. drc: ``fail rule/V1.S.2: 1 of 'Min. corner-to-corner
+spacing between two V1 instances ... : 23nm' at (287.23, 59.57)`` (see the last section). The
+figures that it wrote (setup slack 17.28 ps, hold slack 2.54 ps, power 128.989 mW, wire
+1.398 m, among 18) are in runs/r28_excerpts.txt; the project's runs/signoff.csv keeps r24's,
+the signed-off record. The project's own checks after it: check-scan, check-four-state,
+check-capture, check-vt and the floorplan check pass; check-clocks fails as on r24 (clk latest
+425.5 ps at SS, skew 255.3 ps at SS and 207.0 ps at FF; pending), and check-v1 fails on the
+same one V1 pair as drc.
 
 What it fixes
 -------------

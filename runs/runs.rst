@@ -328,7 +328,7 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - +17.3
      - +2.5 (FF, routed view, every mode); +4.4 SS, +6.3 TT
      - 0
-     - router 0 markers; no pin over the slew limit (worst 315.0 ps at SS)
+     - router 0 markers; record run SIGNOFF FAIL on drc alone (1 V1.S.2 marker beside clk_icg_25_5); no pin over the slew limit (worst 315.0 ps at SS)
      - not measured
      - r28_eco_rerun.rst, r28_routed.png, r28_excerpts.txt
 

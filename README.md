@@ -30,22 +30,27 @@ Release 1.0 is commit 0cb10d7, built as run r20 from a clean checkout
 r20's. r24 has not been rebuilt from a clean checkout or released. Its hand-off views were made
 and read back in its build folder.
 
-r25 is the block rebuilt from a clean checkout in an empty build folder
-(runs/r25_clean_build.rst), with the place stage that repeats exactly (24abd47) and the ECO
-fix of d2a22ff. It is not signed off, and no record run was made of it: its post-route hold
-pass left two scan inputs inside the macro channels short of hold at FF on the flow's routed
-view (-2.09 ps at `half_line[5].u_sram.group_zero[6]/SI`, -0.09 ps at
-`u_half_buffer.readable[5]/SI`). Each is driven straight from a capture register on another
-clock net, inside a channel, where the plan allows no hold cell. The same view shows 107
-clock-gate test enables over the 320 ps slew limit at SS (worst 649.5 ps on `net68814`, whose
-one BUFx6f drives 51 gate enables against 20 in r24), which the ECO's SS pass did not see
-after its repair. From commit 8dd4a0b the tree
-stage puts each scan chain in order by clock net once the tree is built (flow/scan_order.tcl;
-trial r26, runs/r26_scan_order_trial.rst), which on r25's placement halved the hold cells and
-cut those in the channels by two thirds at global route. A clean checkout of main therefore
-builds a new run, r27, which has not been routed; `make ... SCAN_ORDER=` gives r25's tree
-stage. The RTL is complete at full size and frozen (see RTL
-freeze).
+r28 is r25's clean build (a clean clone of e000f31 built in an empty folder,
+runs/r25_clean_build.rst), with the ECO and the post-route hold pass run again at 1efcbdf and
+d719865 (runs/r28_eco_rerun.rst). Its record run, from a checkout of d719865, ends SIGNOFF FAIL
+on one check: drc finds one V1.S.2 marker (a V1 of `clk_tile_92` 20.6 nm corner to corner
+from a cut of the clock gate `clk_icg_25_5`, at (287.23, 59.57)), which the ECO's last route
+made after the clock pass had moved the gates in such pairs. The other 28 checks that judge
+something pass, among them slack (54 of 54; worst setup +17.3 ps, worst hold +2.5 ps),
+electrical (no pin over 320 ps; the flow's routed view: worst 315.0 ps at SS), lvs, routing,
+clocks and faults (8 of 8); its figures are in runs/r28_excerpts.txt, and runs/signoff.csv
+stays r24's, the signed-off record. r28 fixes r25's
+two misses: 107 clock-gate test enables over the slew limit, because the ECO's SS pass, after
+RSZ-0074 stopped it, repaired in a session whose timing had lost the extraction (from 1efcbdf
+such a pass runs again in a new session), and two channel scan inputs short of hold at FF,
+which the hold pass now serves by swapping their launching flip-flops to RVT in place
+(d719865). From 2a9a75c the scan order by clock net is off again: a clean build with it on
+(r27, runs/r27_scan_order_clean_build.rst) was worse after global routing (-57.4 ps of hold
+at FF against -35.3 ps). The hold pass of commit d9ffb15 also moves a cell off such a V1
+pair, as the clock pass does; on r28's ECO database it moved `clk_icg_25_5` by one site, and
+its route left no V1 pair under 23 nm over the die (check-v1) and no router marker. That
+hold pass and a record run of it have not been run in r28's folder, so r28 is not signed off.
+The RTL is complete at full size and frozen (see RTL freeze).
 
 r24 closes r23's one open check, slack. Hold at FF went from -9.3 ps at 7 endpoints to
 +0.6 ps. The cause was that the ECO's FF pass timed its new hold buffers on global-route
@@ -126,65 +131,74 @@ causes):
 
 - Hold cells in the macro channels: the plan keeps hold cells out of the channels, but the
   hold repairs of the tree stage and of global routing place them without the channels
-  blocked. 552 of r20's 5,855 hold cells lie in channels (counted against the channels as the
-  ECO computes them, on r23's route database and again on r24's final one). Of those, 431 lead,
-  directly or through further hold cells, to a scan input, 16 to a macro address input and 105
-  to logic. The ECO's own hold cells stay out, and the post-route hold pass only swaps 9 of
-  the 552 in place for HB2xp67 of the same width (r24). Blocking the channels in those two
+  blocked. 571 of r28's 5,827 hold cells lie in channels (r25's route, counted against the
+  channels as the ECO computes them, on its final database). By the pin that each leads to,
+  directly or through further hold cells, 476 serve scan inputs, 86 logic inputs (A, A1, A2,
+  B, D) and 9 macro address inputs. The ECO's own hold cells stay out, and the post-route hold
+  pass adds none: it swaps cells in place (r28: one hold buffer in a channel for HB2xp67 of
+  the same width, six launching flip-flops to RVT). Blocking the channels in those two
   repairs changes every stage from the tree on. It would also leave the scan connections
   between the channel registers without hold cells: r22's first attempt with the channels
   blocked found no legal site within 80 um for them. The cause is mostly the scan chains:
   they are stitched at global placement, before the tree exists, so 10,318 of their 22,618
   links join flip-flops on different clock nets, and on r24 every channel scan link with a hold
-  cell joined two clock nets. A stage puts each chain in order by clock net once the tree is
-  built (flow/scan_order.tcl, on by default from 8dd4a0b). On r25's placement
-  (run r26, to global route, runs/r26_scan_order_trial.rst) it cut the hold cells after global
-  routing from 5,219 to 2,772, and those in the channels from 571 to 192, for 1.1% more
-  global-route wire and no overflow. With a lower threshold for clock nets inside the channels (0 ps,
-  the default from 8dd4a0b; tree stage only) the channels held 71 hold cells after the tree
-  stage, against 107. It has not been routed in detail or signed off, and even its best
-  figure leaves hold cells in the channels: 192 after global routing at 10 ps.
-- Clock insertion and skew (check-clocks on r24's extraction, as r23): clk latest 440.3 ps at SS against 350, skew 269.5 ps at SS and 222.0 ps at FF against 80, in every mode (r22: the same to 0.1 ps). In the flow's global
+  cell joined two clock nets. A stage that puts each chain in order by clock net once the tree
+  is built (flow/scan_order.tcl) cut the hold cells after global routing from 5,219 to 2,772,
+  and those in the channels from 571 to 192, on r25's placement at a 10 ps threshold (run r26,
+  runs/r26_scan_order_trial.rst). A clean build with it on and 0 ps inside the channels (run
+  r27, runs/r27_scan_order_clean_build.rst) missed hold at FF by 57.4 ps at 98 endpoints after
+  global routing (r25: 35.3 ps at 48), because the stage orders by the tree stage's clock
+  arrivals, which differ from global routing's by up to 131 ps on one neighbour pair. It is
+  off by default again from 2a9a75c, and r28 keeps the placement's order.
+- Clock insertion and skew (check-clocks on r28's final extraction): clk latest 425.5 ps at SS against 350, skew 255.3 ps at SS and 207.0 ps at FF against 80, in func and bist, and scan_clk the same at SS in shift (r24: 440.3 ps, 269.5 and 222.0 ps); axi_clk 280.3 ps at SS, within 420. In the flow's global
   route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
   macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
   `clk_rib_38` and `clk_rib_39` keep 41 to 46 um on M4 and M5; routed alone, the spine net stays
   on M6 and M7 (runs/release_1.0.rst).
-- DR-11: 9 of 19 macros are 15 ps ahead of their launching registers at FF; the half block's
-  eight macros are 12.9 to 122.7 ps behind (the flow's final clock report, r24, as r23 and r22).
-- The ECO touches about 1,680 nets (65 in its clock pass, 14 in its SS pass, 1,569 in its FF
-  pass, 36 in its shift pass), and its hold pass 31 more. That is more than the tens to
-  hundreds that an ECO should touch. Eighteen of the stage's stop-checks were seen to fail on
-  planted inputs (runs/eco_check_faults.rst). Eight have not been, because their inputs cannot
-  be planted without editing the scripts:
+- DR-11: 8 of 19 macros are 15 ps ahead of their launching registers at FF in r28 (the
+  flow's final clock report); the half block's eight macros are 6.9 to 108.9 ps behind, and
+  quarter_line[4] to [6] 10.6 to 14.4 ps ahead (r24: 9 of 19).
+- No clean build is signed off yet. r28's record run fails drc on one V1.S.2 marker that the
+  ECO's last route made beside a clock gate; the hold pass of d9ffb15 moves such a cell one
+  site and routes its nets again, and on r28's ECO database that left no V1 pair under 23 nm
+  (r28b, runs/r28_eco_rerun.rst), but neither the final stage nor a record run has been made
+  of it. The next step is the hold pass, the final stage and a record run in r28's folder,
+  then a release from a clean checkout.
+- The ECO touches about 1,290 nets in r28 (89 in its clock pass, 12 in its SS pass, 1,137 in
+  its FF pass, 50 in its shift pass), and its hold pass 43 more. That is more than the tens
+  to hundreds that an ECO should touch. Of the stage's stop-checks, the ones listed in
+  runs/eco_check_faults.rst were seen to fail on planted or real inputs. These have not been,
+  because their inputs cannot be planted without editing the scripts or the kit:
   - the ECO passes' checks for a changed clock net outside the clock pass's list and for new
     hold cells in a channel, and the leaf split's empty group;
-  - the hold pass's stops on no channel, on unequal widths, on a missing master, on a wider
-    cell in a channel and on global-route overflow.
-- Hold at FF is met by +0.6 ps (r24). The pass leaves alone the 8 endpoints under +5 ps that
-  have no hold buffer of their own on the path (+0.6 to +1.8 ps), so any later change to the
-  route must be timed again at FF.
-- r24 was made in a copy of r23's build folder, in which every stage up to the ECO was unchanged
-  by content, and has not been rebuilt from a clean checkout. Its place stage did not repeat
-  exactly (`optimize_mirroring` mirrored a different pair of repeaters in each clean rebuild),
-  so commit 24abd47 leaves that step out; since then four placements, r25's among them, were
-  equal byte for byte. r25, the clean rebuild, routed clean but misses hold at FF by 2.09 ps
-  in a channel (see Status) and has no record run. r27, which main's flow now builds with
-  the scan order on, has not been routed. A record run of a clean checkout is still to be made.
-- r25's routed view has 107 pins over the slew limit at SS, all test enables of clock gates on
-  five test-mode nets that the tree's gate copies load (`net68814`: 51 pins on one BUFx6f,
-  worst 649.5 ps). The ECO's SS pass counted 101 such pins on the routed extraction before its
-  repair, but repair_design, with `test_mode` freed, found one slew violation, and the session
-  counted none after it, most likely because the repair timed those nets on its own
-  global-route estimates (an inference from the counts; runs/r25_clean_build.rst). r24's nets of the same names had 20 and
-  12 pins and no miss. r27 is built from the same placement and tree, and will need the same
-  look.
-- The ECO stopped in r25's SS pass with RSZ-0074: the global route of `_083063_`, unchanged
-  since global routing, did not reach one of its pins, and the resizer builds each net's tree
-  from its global route. From d2a22ff such a net is left out of repair, as routed, and listed
-  in the pass's report (r25: this one net). Each of r25's two ECO detailed routes also needed
-  two or three attempts, as DRT-1231 named the scan-enable pins of capture registers
-  (`half_line[3].u_sram.rdata[102]/SE`, `half_line[0].u_sram.rdata[28]/SE`); at about 18
-  minutes an attempt, the ECO took 108 minutes.
+  - a net that stops repair again after being set dont_touch, and flow/eco.mk's stop after
+    five sessions of one pass;
+  - the hold pass's stops on no channel, on unequal widths, on a missing master (the RVT
+    variant of a flip-flop among them), on a wider cell in a channel and on global-route
+    overflow.
+- Hold at FF is met by +2.5 ps on r28's routed view. The post-route hold pass brings every
+  endpoint within 2 ps of a miss to 5 ps or more, by swapping its hold buffer for a delay cell
+  or, where the path has none, its launching flip-flop to RVT; endpoints between 2 and 5 ps
+  are left as they are. Any later change to the route must be timed again at FF.
+- The hold pass's RVT swap keeps each flip-flop in place, but its nets are routed again: the
+  incremental global route, open during the swaps, takes their wires. In r28 that was 30 nets
+  of 6 flip-flops, 6 clock leaves among them; each leaf kept its layers and its length within
+  2 um (runs/r28_eco_rerun.rst). Ending that global route before the RVT swaps would keep the
+  wires; this is not done.
+- r28 is r25's clean build (a clean clone of e000f31 in an empty build folder) with later
+  commits pulled in, each stage run again when its inputs changed by content: the stages
+  through detailed routing are r25's, and the ECO, the hold pass and the final stage ran at
+  1efcbdf and d719865. A clean checkout of main builds the same stages by their keys, but one
+  `make signoff` of a fresh clone in an empty folder has not been run end to end. r25's
+  placed database equals every other placement made since 24abd47 (r27's among them), byte for
+  byte.
+- The SS pass of r28 put 3 slew buffers in macro channels (none is a hold cell; the plan's
+  rule is for hold cells).
+- Each detailed route of the ECO and its hold pass in r25 needed two or three attempts, as
+  DRT-1231 named the scan-enable pins of capture registers
+  (`half_line[3].u_sram.rdata[102]/SE`, `half_line[0].u_sram.rdata[28]/SE`). From 94efe1c those
+  nets are rerouted from the first attempt, and a net that stops a route is carried to the
+  later ones; in r28 every route ended in one attempt, and the ECO took 84 minutes (r25: 108).
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
   is most crowded.
@@ -249,26 +263,32 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF and
 `signoff run --early` on the placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of 8dd4a0b, the last commit that
-changes the flow, ran it green with an empty HOME in 38 minutes, pinned to four cores beside
-other runs (bec0edb's took 22 minutes on the whole machine). The whole flow through detailed placement is `make place`; `make
-final` goes on through the tree (with the scan chains put in order by clock net once it is
-built, flow/scan_order.tcl; `SCAN_ORDER=` leaves that out), global and detailed routing, the
+`.ci/run` installs what it needs and calls it; a clean clone of d9ffb15, the last commit that
+changes the flow, ran it green with an empty HOME in 23 minutes, pinned to four cores beside
+other runs (bec0edb's took 22 minutes on
+the whole machine). The whole flow through detailed placement is `make place`; `make
+final` goes on through the tree (`SCAN_ORDER=1` adds the trial stage that puts the scan
+chains in order by clock net once it is built, flow/scan_order.tcl; off by default), global
+and detailed routing, the
 post-route ECO stage
 (`flow/eco.mk`: a clock pass that swaps cells on near-critical paths to SLVT on the routed
 parasitics, splits the clock leaves over the slew target, gives late registers at ports a leaf
 on an earlier tile net and moves clock gates off a V1 spacing conflict; a detailed route and
 extraction of that pass's database for the later passes' parasitics; slew and setup at SS;
-hold at FF outside the macro channels, in rounds; hold in shift mode; incremental and
+hold at FF outside the macro channels, in rounds; hold in shift mode; a pass that the
+resizer stops with RSZ-0074 runs again in a new session with the named net dont_touch;
+incremental and
 detailed routes of the changed nets), the post-route hold pass (`flow/eco_hold.tcl`: hold
 buffers of the endpoints within 2 ps of a hold miss at FF swapped for HB delay cells on the
-routed parasitics, then routed again) and extraction to the GDS. `make signoff` rebuilds
+routed parasitics, and where a path has no such buffer its launching flip-flop swapped to
+RVT in place, then routed again) and extraction to the GDS. `make signoff` rebuilds
 everything and runs every check of `signoff` and the project's own checks on the final views
-(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r25; r20 rebuilt r16's detailed route byte
+(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r28; r20 rebuilt r16's detailed route byte
 for byte from a clean checkout, but in r24's session a clean rebuild's placed database had two
 repeaters mirrored against r24's; from 24abd47 the place stage leaves out the step that
 mirrored them, and r25's clean placement equals the three others made since, byte for byte;
-from 8dd4a0b a clean checkout builds run r27, with the scan order on (see Open);
+from 2a9a75c a clean checkout builds r25's stages to detailed routing again, and r28's after
+them (see Open);
 `SIGNOFF_ARGS=--record` makes it the record run, and `SIGNOFF_JOBS` sets its cores).
 `make checks` runs the project's own checks, `make check-v1 V1_INPUT=<def>` judges the corner
 spacing of every V1 cut of a routed DEF over the whole die (sign-off's deck draws a sample of
