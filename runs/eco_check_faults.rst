@@ -159,8 +159,16 @@ pass runs again with it dont_touch``, and the second ran to its end. The stop on
 names a net the database does not hold, on the same input with the list holding
 ``no_such_net``, at one thread: ``.../stale_bad.txt names no_such_net, which the database does
 not hold`` (exit code 1). Not seen to fail: the stop on a net that stops repair again after
-being set dont_touch, and flow/eco.mk's stop after five sessions; no input is known that
-reaches them.
+being set dont_touch; no input is known that reaches it.
+
+flow/eco.mk's stop after five sessions was seen to fail on a stand-in for OpenROAD
+(tests/faults/eco_sessions.mk and tests/faults/eco_sessions_stub.sh, which call the stage's
+own ``run_eco`` and end each session as a pass stopped by RSZ-0074 does, with a new net each
+time). With every session stopped (``FAULT_STOPS=5``) the recipe printed four restarts
+(``eco_SS: stopped by RSZ-0074 on stub_net_1, runs again with it dont_touch`` to
+``stub_net_4``), then the fifth session's log tail, and ended with exit code 1 (make: 2), with
+``eco_SS_stopped_1.log`` to ``_4.log`` kept and five nets in the list. With one session stopped
+(``FAULT_STOPS=1``) it restarted once and ended with exit code 0.
 
 The post-route hold pass's swap of launching flip-flops to RVT (d719865) stops in its FF
 session when the SS session's list of flip-flop setup slacks is missing. Run by hand at one

@@ -171,8 +171,9 @@ causes):
   because their inputs cannot be planted without editing the scripts or the kit:
   - the ECO passes' checks for a changed clock net outside the clock pass's list and for new
     hold cells in a channel, and the leaf split's empty group;
-  - a net that stops repair again after being set dont_touch, and flow/eco.mk's stop after
-    five sessions of one pass;
+  - a net that stops repair again after being set dont_touch (flow/eco.mk's stop after five
+    sessions of one pass was seen to fail on a stand-in for OpenROAD,
+    tests/faults/eco_sessions.mk);
   - the hold pass's stops on no channel, on unequal widths, on a missing master (the RVT
     variant of a flip-flop among them), on a wider cell in a channel and on global-route
     overflow.
