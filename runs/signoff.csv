@@ -4,16 +4,16 @@ nyons_fvu,bench_active_start_ns,126465
 nyons_fvu,bench_bist_cycles,2568
 nyons_fvu,bench_latency_cycles,26
 nyons_fvu,bench_line_cycles,2896
-nyons_fvu,cell_area_um2,21078.4
+nyons_fvu,cell_area_um2,21017.3
 nyons_fvu,core_area_um2,97014.6
 nyons_fvu,die_area_um2,99799.1
 nyons_fvu,excepted_endpoints,12
 nyons_fvu,exceptions,8
-nyons_fvu,hold_slack_ns,0.00063
+nyons_fvu,hold_slack_ns,0.00254
 nyons_fvu,max_delays_ns,0.941
 nyons_fvu,period_ns,0.941
-nyons_fvu,power_mw,129.117
-nyons_fvu,setup_slack_ns,0.016555
+nyons_fvu,power_mw,128.989
+nyons_fvu,setup_slack_ns,0.017281
 nyons_fvu,synth_cells,111619
-nyons_fvu,timed_endpoints,147793
-nyons_fvu,wire_length_um,1.40323e+06
+nyons_fvu,timed_endpoints,147799
+nyons_fvu,wire_length_um,1.39816e+06
