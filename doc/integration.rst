@@ -7,19 +7,16 @@ divides its own AXI clock, and it is configured over AXI4-Lite. Ports, registers
 rules are in the Nyons-FVU interface note, the scan and BIST procedures in the Nyons-FVU test
 note and every pin's place in the Nyons-FVU pins table.
 
-The views and figures below come from run r20, the release candidate, which was built from a
-clean checkout in an empty build folder. r20 is not signed off. Its sign-off record run leaves slack, clocks and DRC
-open. It also failed electrical, but only on an entry for slew in the project's list of open
-misses that r20 no longer needed, because every slew and capacitance item passes; that entry
-has been removed. The clock tree misses the plan's limits. The project's
-check-clocks measures the latest ``clk`` sink at 440.0 ps at SS against 350 ps, and a skew of
-269.2 ps at SS and 223.9 ps at FF against 80 ps, while ``axi_clk`` ends at 283.5 ps, within its
-420 ps. Sign-off reports clock slew at TT of up to 103.8 ps against 60 ps on 155 clock pins,
-and port skew of up to 82.4 ps against 47.05 ps at 15 of 461 port registers. It also reports
-setup -6.3 ps at SS in func and bist on 3 endpoints, hold -5.3 ps at FF in every mode on 10
-endpoints (met at SS and TT), output hold -4.6 ps at ``s_axi_wready`` in shift at FF and one
-via spacing marker in its DRC deck. Every figure here will be renewed from the run that is
-signed off.
+The views and figures below come from run r29, which will become release 1.1. It is the build
+of a clean checkout of e000f31 in an empty build folder, in which the ECO stage was later run
+again with 1efcbdf and d719865, followed by the post-route hold pass of d9ffb15 and the final
+stage. r29 is signed off. Its sign-off record run ends ``SIGNOFF PASS`` with 29 checks
+passed and frozen, antenna, rebuilt, levels and record not applicable. The clock tree still
+misses the plan's limits. The project's check-clocks measures the latest ``clk`` sink at
+425.5 ps at SS against 350 ps, and a skew of 255.3 ps at SS and 207.0 ps at FF against 80 ps,
+while ``axi_clk`` ends at 280.3 ps, within its 420 ps. The clock checks of sign-off pass, with
+clock slew at TT of up to 49.8 ps against 60 ps and port skew of up to 38.2 ps against
+47.05 ps.
 
 Delivery
 --------
@@ -82,27 +79,27 @@ parasitics and the SDC's driving cells and derates removed. The mean is taken ov
 The bist sessions give the same figures. The models carry the earliest and the latest as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
-.. list-table:: Insertion delay of clk, ps (run r20, routed, extracted)
+.. list-table:: Insertion delay of clk, ps (run r29, routed, extracted)
    :header-rows: 1
 
    * - corner
      - core registers and macros: earliest / mean / latest
      - AXI registers: earliest / mean / latest
    * - SS
-     - 172.4 / 316.6 / 410.3
-     - 231.7 / 246.2 / 261.3
+     - 171.8 / 316.1 / 396.5
+     - 231.4 / 244.7 / 258.2
    * - TT
-     - 134.4 / 251.0 / 347.3
-     - 176.9 / 189.7 / 203.6
+     - 133.8 / 249.9 / 331.8
+     - 177.0 / 188.1 / 199.7
    * - FF
-     - 114.5 / 216.7 / 316.0
-     - 148.3 / 160.4 / 174.1
+     - 113.8 / 215.2 / 299.3
+     - 148.7 / 158.8 / 170.4
 
-We recommend balancing against the mean of the core registers. The spread of 238 ps at SS is
-r20's open clock miss against a skew limit of 80 ps, and the latest arrival is above the
-plan's 350 ps. The earliest sinks are macro clock pins. With OCV the macros arrive from
-170.8 ps at SS, and the flip-flops alone span 258.8 to 440.0 ps (the flow's final clock
-report, run r20).
+We recommend balancing against the mean of the core registers. The spread of 225 ps at SS is
+the clock miss that r29 leaves against a skew limit of 80 ps, and the latest arrival is above
+the plan's 350 ps. The earliest sinks are macro clock pins. With OCV the macros arrive from
+170.2 ps at SS, and the flip-flops alone span 262.7 to 425.5 ps (the flow's final clock
+report, run r29).
 
 ``axi_clk`` is made inside the block. A clock gate in ``fvu_clock_divider`` passes every second
 ``clk`` pulse, so ``axi_clk`` (1,882 ps) rises with every second rising edge of ``clk`` and is
@@ -169,7 +166,7 @@ Scan and BIST
 -------------
 
 The 24 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 943 or 944 flip-flops each
-(run r20). Memory BIST runs March C- on all 19 macros at once in about 2,600 core cycles and
+(run r29). Memory BIST runs March C- on all 19 macros at once in about 2,600 core cycles and
 reports one fail bit per macro in ``BIST_RESULT``. Both are described in the Nyons-FVU test
 note, with the chain file and the register sequence.
 
@@ -182,23 +179,23 @@ to west) and M9 (running south to north), 1.6 um wide at a pitch of 21.6 um for 
 rails at 0.54 um, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um, and M5 straps over the
 macros, whose own supply pins are M4 stripes.
 
-.. list-table:: Power and static IR drop (run r20, sign-off)
+.. list-table:: Power and static IR drop (run r29, sign-off)
    :header-rows: 1
 
    * - figure
      - value
    * - total power, workload run, func at TT
-     - 128.9 mW
+     - 129.0 mW
    * - of which macros
      - 92.2 mW
    * - of which clock network
-     - 15.3 mW
+     - 15.4 mW
    * - leakage
      - 2.9 mW
    * - static IR drop, VDD
      - 0.91% (6.34 mV)
    * - static IR drop, VSS
-     - 0.89% (6.21 mV)
+     - 0.91% (6.38 mV)
 
 The IR figures are static, with ideal supplies on the M9 straps, against a limit of 3% per
 rail. The macro powers are assumed: 1.5 mW for each fakeram_256x128, 2.5 mW for each
@@ -246,13 +243,13 @@ without clock uncertainty, so the SoC's own derates and uncertainty apply to the
 constant response bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` and the ignored address bits
 ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have none either. The clock-to-output arcs are
 the latest figure. For hold at the SoC the earliest clock-to-output is listed in the models'
-record (``reports/models.txt``). At FF it is 328.4 ps for the pixel output, 211.2 ps for the
-register port and 303.9 ps for the stream readies (run r20).
+record (``reports/models.txt``). At FF it is 296.8 ps for the pixel output, 218.9 ps for the
+register port and 281.5 ps for the stream readies (run r29).
 
-The func and bist models agree within 0.1 ps on every arc at every corner on run r20, since
+The func and bist models agree within 0.1 ps on every arc at every corner on run r29, since
 the BIST select changes no path from or to a port. Both are delivered, and either serves.
 
-.. list-table:: Worst port figures of the func models, ps (run r20)
+.. list-table:: Worst port figures of the func models, ps (run r29)
    :header-rows: 1
 
    * - ports
@@ -262,41 +259,41 @@ the BIST select changes no path from or to a port. Both are delivered, and eithe
      - FF
    * - layer streams in
      - setup / hold
-     - 43.2 / 244.2
-     - 15.1 / 189.6
-     - 1.2 / 164.0
+     - 15.7 / 261.5
+     - -0.4 / 202.2
+     - -10.7 / 173.6
    * - layer stream readies
      - clock to output
-     - 567.1
-     - 429.6
-     - 353.4
+     - 581.3
+     - 444.5
+     - 367.7
    * - ``axi_phase``
      - setup / hold
-     - -161.8 / 203.6
-     - -136.3 / 165.3
-     - -121.2 / 147.4
+     - -183.9 / 226.6
+     - -150.1 / 179.9
+     - -131.2 / 157.7
    * - gaze
      - setup / hold
-     - -44.7 / 218.1
-     - -56.2 / 177.1
-     - -61.5 / 155.1
+     - -45.0 / 242.3
+     - -56.3 / 192.8
+     - -61.6 / 166.0
    * - register port in
      - setup / hold
-     - 535.8 / 205.3
-     - 332.0 / 164.4
-     - 221.1 / 143.4
+     - 528.1 / 205.6
+     - 324.6 / 165.0
+     - 212.7 / 143.6
    * - register port out, ``irq``
      - clock to output
-     - 432.7
-     - 318.8
-     - 256.2
+     - 424.1
+     - 309.8
+     - 247.0
    * - pixel output
      - clock to output
-     - 609.5
-     - 464.7
-     - 396.5
+     - 610.4
+     - 461.9
+     - 380.0
 
-The inputs' hold figures of 143 to 244 ps and the negative setup figures come from the clock
+The inputs' hold figures of 144 to 262 ps and the negative setup figures come from the clock
 insertion inside the block, which the SoC's tree balances when it clocks the pin that much
 earlier.
 
@@ -309,40 +306,51 @@ every output.
 
 The kit has one extraction rule set (``rcx_patterns.rules``, one density model) and no
 corner rules, so the flow's one extraction serves SS, TT and FF, and the three SPEF files are
-the same file. Wire capacitance is 249.6 pF at every corner (run r20, sign-off). A SoC that
+the same file. Wire capacitance is 248.9 pF at every corner (run r29, sign-off). A SoC that
 needs RC corners must extract the block again with its own rules.
 
 The standalone SDC files were written by OpenSTA from the block's SDC, one session for each
 mode at SS on the routed parasitics, and source no other file. Read back with the netlist and
 the SS parasitics in OpenSTA, each gives the worst slacks of the block's SDC in its mode:
 
-.. list-table:: Worst slack at SS, ps (run r20)
+.. list-table:: Worst slack at SS, ps (run r29)
    :header-rows: 1
 
    * - mode
      - setup
      - hold
    * - func
-     - -6.3
-     - 11.4
+     - 17.3
+     - 4.4
    * - bist
-     - -6.3
-     - 11.4
+     - 17.3
+     - 4.4
    * - shift
-     - 530.9
-     - 11.4
+     - 524.0
+     - -6.5
 
-Read at TT and FF, the func file gives setup +140.9 and +203.6 ps and hold +8.1 and -5.3 ps
-(run r20). Sign-off, which places the budgets at each corner's own mean clock arrival,
-reports setup +129.8 and +187.8 ps there, with the same hold (run r20).
+Read at TT and FF, the func file gives setup +159.0 and +218.7 ps and hold -4.0 and -10.1 ps
+(run r29). Both hold figures are on one input path, from ``scan_in[22]`` through a hold buffer
+and the port's input buffer to the SI pin of ``u_quarter_buffer.u_stream.beat_data[3]``. The
+file counts the budgets of the ``clk`` ports from the clock pin of one reference register,
+which was chosen at the mean clock arrival at SS. With OCV, that pin's early arrival at FF is
+187.6 ps and the late arrival at the register that captures ``scan_in[22]`` is 212.6 ps, so
+the hold check starts the port's data 25 ps before the capture edge. Sign-off, which places the budgets at each
+corner's own mean clock arrival, reports setup +146.6 and +200.6 ps and hold +6.3 and +2.5 ps
+there, and meets hold on this path with +6.3 ps at TT and +6.4 ps at FF (run r29). At TT and
+FF the file is therefore pessimistic for hold at the inputs and optimistic for setup by about
+as much, and the sign-off figures apply.
 
 The port budgets of these files name a register clock pin inside the block as reference
 (``-reference_pin``), so they serve with the netlist, not with the models. In shift the
-files hold ``test_mode`` at 1, and OpenSTA then passes no clock edge through a clock gate whose
-test enable is held, so the registers behind the gates are not timed. The project's sign-off
-reports setup +519.0 ps and hold +11.4 ps in shift at SS (run r20), the hold at the same scan
-connection as in func. A SoC that times shift in OpenSTA should lift the case analysis on
-``test_mode``, since the gates' clock arc is the same with the enable free.
+files hold ``test_mode`` at 1, and OpenSTA then passes no clock edge through a clock gate
+whose test enable is held, so the registers behind the gates are not timed. The shift file
+also names a different reference register from the one sign-off uses at SS, clocked about
+9 ps earlier, and its readback gives a hold of -6.5 ps. The project's sign-off reports
+setup +516.1 ps and hold +3.5 ps in shift at SS (run r29), the hold on the same input path
+as in func, from ``half_data[40]`` into the half buffer's stream register. A SoC that
+times shift in OpenSTA should lift the case analysis on ``test_mode``, since the gates'
+clock arc is the same with the enable free.
 
 Estimates
 ---------
@@ -355,7 +363,9 @@ their own. So these figures are estimates:
 - the clock insertion at the macros' clock pins, whose loads come from the typical view;
 - the macro power and with it the total power and the IR drop.
 
-The block's worst slacks of r20 are not on macro paths. The worst setup at SS lies in the half
-buffer's window registers, and the worst hold at every corner on scan connections, from
-``upscaler_half`` into ``upscaler_quarter`` at SS and TT and inside the quarter buffer at FF
-(sign-off, func, run r20).
+The block's worst slacks of r29 are not on macro paths. The worst setup at SS lies on a path
+from the half buffer's window registers into the gradient registers of ``upscaler_half``, and
+at TT and FF on the ``quarter_valid`` input. The worst hold lies on input paths at SS and TT,
+from ``half_data[40]`` into the half buffer's stream register and from ``scan_in[22]`` into
+the quarter buffer's, and at FF on a scan connection inside the half buffer (sign-off, func,
+run r29).

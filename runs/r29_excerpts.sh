@@ -30,7 +30,7 @@ echo "== record run (make signoff ... SIGNOFF_ARGS=--record, build/signoff.log):
 grep -E '^(PASS|FAIL|N/A) |^SIGNOFF|fail rule' $R/nyons_fvu/build/signoff.log
 echo
 echo "== own checks after the record run (the tail of make signoff's output)"
-grep -E 'check-|PASS|FAIL|Error' $R/signoff29.log | grep -v '^signoff:' | sed -n '/^SIGNOFF/,$p'
+grep -E 'check-|PASS|FAIL|Error|MISSED$|: met$|utilization|checks passed' $R/signoff29.log | grep -v '^signoff:' | sed -n '/^SIGNOFF/,$p'
 echo
 echo "== figures that the record run wrote to runs/signoff.csv"
 cat $R/nyons_fvu/runs/signoff.csv

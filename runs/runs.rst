@@ -331,6 +331,28 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - router 0 markers; record run SIGNOFF FAIL on drc alone (1 V1.S.2 marker beside clk_icg_25_5); no pin over the slew limit (worst 315.0 ps at SS)
      - not measured
      - r28_eco_rerun.rst, r28_routed.png, r28_excerpts.txt
+   * - r29
+     - 5bad727
+     - r28's folder, stages to the ECO unchanged; hold pass (d9ffb15: a cell off a V1 pair under 23 nm moved one site) and final run again; record run of 2ad7e82
+     - +17.3 (SS, signoff)
+     - 0
+     - +17.3
+     - +2.5 (FF, signoff, every mode); +4.4 SS, +6.3 TT
+     - 0
+     - router 0 markers; record run SIGNOFF PASS, 29 checks; no V1 pair under 23 nm over the die (check-v1)
+     - 21,017 (signoff)
+     - r29_clean_build_signoff.rst, r29_routed.png, r29_excerpts.txt
+   * - r30
+     - 5bad727
+     - fresh clone of 2ad7e82 in an empty folder, global route; stages to the tree equal to r25's byte for byte, global route equal as DEF
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 0 (r25's)
+     - not routed
+     - not measured
+     - r30_clean_clone_global_route.rst
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 
