@@ -25,34 +25,34 @@ test or run exists and passes.
      - high
      - ``axi_phase`` from the SoC, registered, enables the divider's clock gate, so
        ``axi_clk`` keeps the SoC's phase and runs during reset.
-     - bench: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r24 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings, with no setup miss in either mode (r20: three setup misses, on half-window registers of clk); single-corner view of r12 equal to sign-off
+     - bench of r29's record run: every run drives ``axi_phase`` from its own divider, and the reset runs (seeds 1 to 3) take both phases across resets; sign-off slack on r29 in func and bist times the AXI ports on ``axi_clk`` and the clk to axi_clk crossings, with no setup miss in either mode, the worst being +17.3 ps at SS (r20: three setup misses, on half-window registers of clk); single-corner view of r12 equal to sign-off
    * - DR-2
      - ``rst_n`` falling mid-cycle with valid and ready high let the DMA retire a beat that the
        reset then dropped, and AXI outputs fell at any point of the cycle.
      - high
      - Resets assert and release synchronously in each domain. Ready and valid outputs are
        cleared from the second synchronizer stage, a cycle ahead of the logic.
-     - bench runs ``reset`` (seeds 1, 2, 3)
+     - bench runs ``reset`` (seeds 1, 2, 3) in r29's record run
    * - DR-3
      - With ``axi_clk`` stopped in reset, AXI registers kept power-up values, so a BIST start
        or table write bit could read 1 after reset.
      - medium
      - ``axi_clk`` runs during reset and the AXI domain resets synchronously. Core resources
        answer SLVERR while the core is in reset.
-     - four-state Icarus run of the synthesized and the final netlist (make check-four-state, r11, r16 and r20): passes; sign-off gatesim on r20's final netlist: 24 of 24 gate-level runs from random and all-ones starts pass
+     - four-state Icarus run (make check-four-state) of the synthesized and the final netlist in r11, r16 and r20, and of r29's final netlist: passes; sign-off gatesim on r29: 24 of 24 gate-level runs, twelve on the synthesized and twelve on the final netlist, pass from random and all-ones starts
    * - DR-4
      - A table load spread over horizontal blanks changed the table across about 256 shown
        lines, and one line needed rows 69 to 78 against a six-row window.
      - medium
      - Table writes only with the display inactive or in the vertical-blank window, which
        closes eight cycles before the first probe. Others get SLVERR.
-     - bench run ``table``
+     - bench run ``table`` in r29's record run
    * - DR-5
      - A BIST start checked against the AXI copy of the display enable took all macros in the
        middle of a frame.
      - medium
      - BIST starts only while the core's copy of the enable is 0, readable in ``STATUS``.
-     - bench run ``bist``
+     - bench run ``bist`` in r29's record run
    * - DR-6
      - Rows chosen from the gaze column alone missed the corners: a falling quarter scale
        needed nine rows on line 440.
@@ -60,26 +60,26 @@ test or run exists and passes.
      - Three probes per line (column 0, the last column, the gaze column) set the six rows.
        The table limit allows two rows of spread, and the interface states what happens
        beyond it.
-     - bench run ``warp_limit``
+     - bench run ``warp_limit`` in r29's record run
    * - DR-7
      - Only the next word was read ahead, so pixel 0 of each line used the previous line's
        last word.
      - medium
      - The first words of each line are read in the horizontal blank after the probes. The
        shortest horizontal blank is 16 cycles.
-     - bench run ``geometry`` (every pixel, H_BLANK 16, gaze at the centre, corners and edges)
+     - bench run ``geometry`` (every pixel, H_BLANK 16, gaze at the centre, corners and edges) in r29's record run
    * - DR-8
      - Line 0 maps to row 0, whose window needs row -1, so the warp-range bit set in every
        frame.
      - low
      - Border clamps are silent. The bit sets only for a missing row inside the layer where
        the layer's weight is not zero.
-     - bench runs ``geometry`` (bit clear) and ``warp_limit`` (bit set)
+     - bench runs ``geometry`` (bit clear) and ``warp_limit`` (bit set) in r29's record run
    * - DR-9
      - With gaze at (840, 1440), pixel (2879, 0) gave index 380, which wrapped to 124.
      - low
      - The index saturates at 255.
-     - bench run ``top_gaze``
+     - bench run ``top_gaze`` in r29's record run
    * - DR-10
      - A half-layer channel of 8 um held 64% of its area in capture flip-flops, multiplexers
        and comparators before halos.
@@ -88,10 +88,11 @@ test or run exists and passes.
        16 um and comparator trees sit at the channel mouths; hold cells stay out of the
        channels.
      - first placement: channel densities, congestion map and layout picture in runs/; hold
-       cells in the channels not met: 552 of the 5,855 hold cells of the tree stage's and
-       global routing's repairs lie in channels on r20's route (counted on r23), while the
-       ECO's hold passes put none there (r23), and the post-route hold pass swaps 9 of them
-       for HB2xp67 of the same width in place, adding and moving none (r24); on r25's
+       cells in the channels not met: 571 of r29's 5,827 hold cells lie in channels, as in
+       r28, all of them from the tree stage's and global routing's repairs (r20's route: 552
+       of 5,855, counted on r23), while the ECO's hold passes put none there, and the
+       post-route hold pass swaps one of them for HB2xp67 of the same width in place, adding
+       and moving none (r29; r24: 9 swaps); on r25's
        placement, the scan chains put in order by clock net after the tree (r26, to global
        route) leave 192 hold cells in channels, against 571 without it, but a clean build
        with that order (r27) misses hold at FF by 57.4 ps after global routing, so the flow
@@ -102,12 +103,12 @@ test or run exists and passes.
      - medium
      - Macro clock pins are clocked at least 15 ps (FF) ahead of their launching registers,
        inside the 80 ps skew limit.
-     - first clock tree trial (runs, r07): macros clocked up to 241 ps late at FF; r11 and r12 (trunk and H-tree): 17 of 19 macros less than 15 ps ahead at FF at global route; budget tree at the tree stage: 4 of 19 met (r13), 8 of 19 with the macros' own feeds from the spine (r15), the half macros in the northeast 25 to 68 ps behind a BIST launcher near the pin; r20 routed (the flow's final clock report): 9 of 19, the half block's eight macros 14 to 123 ps behind; open (CR-4)
+     - first clock tree trial (runs, r07): macros clocked up to 241 ps late at FF; r11 and r12 (trunk and H-tree): 17 of 19 macros less than 15 ps ahead at FF at global route; budget tree at the tree stage: 4 of 19 met (r13), 8 of 19 with the macros' own feeds from the spine (r15), the half macros in the northeast 25 to 68 ps behind a BIST launcher near the pin; r29 routed (the flow's final clock report): 8 of 19, the half block's eight macros 6.9 to 108.9 ps behind (r20: 9 of 19, 14 to 123 ps behind); open (CR-4)
    * - DR-12
      - A synchronous reset on every flip-flop put a gate in front of every capture register.
      - medium
      - Only control registers are reset. Capture, window and pipeline registers have none.
-     - make check-capture: 3,360 of 3,360 read pins straight to a capture flip-flop on the synthesized netlist and on the r11 tree database; the read-data nets are dont-touch for repair from global route on; final netlists of r11, r12, r16 and r20: 3,360 of 3,360, passes
+     - make check-capture: 3,360 of 3,360 read pins straight to a capture flip-flop on the synthesized netlist and on the r11 tree database; the read-data nets are dont-touch for repair from global route on; final netlists of r11, r12, r16, r20 and r29: 3,360 of 3,360, passes
    * - DR-13
      - A centre-fed balanced tree drives four-way branches on half of the path, so the pin to
        the far tile driver cost about 256 ps against a budget of 200 ps for a line of
@@ -122,7 +123,7 @@ test or run exists and passes.
      - tree trials r13a to r13h (runs): ten to nineteen taps on each spine net took 80 ps a
        stage, one rib root on each 47 to 54 ps for 115 um; the far repeater's output at
        277 ps at SS on the tree estimate (r13h); global-route trials of the rule in
-       runs/r16_single_width_clock.rst; routed figures of r16 in the README
+       runs/r16_single_width_clock.rst; routed figures of r16 in runs/r16_routed.rst
    * - DR-14
      - A gated group adds a level, so a half-layer capture group of 256 flip-flops under one
        ICGx4 on seven leaves landed at 384 ps at SS.
@@ -139,8 +140,8 @@ test or run exists and passes.
        and the structural spread is held within about 45 ps; the miss is listed with its
        best figure if three tree designs built to the budget miss it.
      - the plan's budget table (Clock tree and power) with r12's calibration; tree trials
-       r13a to r13h; r20 routed: latest flip-flop 440.0 ps at SS, skew 269.2 ps at SS and
-       223.9 ps at FF (check-clocks), a miss listed in signoff/pending after three designs
+       r13a to r13h; r29 routed: latest flip-flop 425.5 ps at SS, skew 255.3 ps at SS and
+       207.0 ps at FF (check-clocks), a miss listed in signoff/pending after three designs
        (r12, the spine of r13 to r16, the balanced tree r17)
    * - DR-16
      - Clock slew at TT within 60 ps at every register clock pin limits a BUFx16f leaf to
@@ -150,7 +151,7 @@ test or run exists and passes.
        ICGx8DC with at most about 40 fF, which switch faster than an ICGx4 at 25 fF, and
        spine repeaters are at most 130 um apart. After routing, the ECO's clock pass splits
        every leaf whose pins see more than 55 ps at SS (16 leaves on r20's route).
-     - sign-off clocks (clock slew at TT at register clock pins) on r24: 52.5 ps at worst, no
+     - sign-off clocks (clock slew at TT at register clock pins) on r29: 49.8 ps at worst, no
        pin over 60 ps (r20, before the split: 103.8 ps at 155 of 22,648 pins, on leaf nets of
        up to 2.5 mm routed on the signal layers); leaf slews at SS on the tree estimate at most
        47.8 ps (leaves) and 40.0 ps (copies), r13h
@@ -163,7 +164,7 @@ test or run exists and passes.
        367 ps is with OCV. The miss at the tree estimate stands; the far path's levels (the
        16 ribs on the fifth repeater, the rib wire to the north and south rows) are the
        listed levers, and the routed figure decides.
-     - r20 routed, check-clocks: latest flip-flop 440.0 ps at SS, a miss
+     - r29 routed, check-clocks: latest flip-flop 425.5 ps at SS, a miss
    * - CR-2
      - The table's rib and leaf delays (28 to 31 ps) sit under the kit's own figures at their
        loads (about 32 ps at 45 fF, 37 ps at 60 fF) and assume 20 ps input slew.
@@ -183,7 +184,7 @@ test or run exists and passes.
        registers, so it was not taken into a full run.
      - balanced-tree trials r17a to r17e at the tree stage: r17a skew 93.5 ps at SS and 74.5 ps
        at FF (spine tree r16: 204.7 and 153.5), latest flip-flop 386.5 ps, 0 of 19 macros 15 ps
-       ahead; r20 routed, check-clocks: skew 269.2 ps at SS and 223.9 ps at FF
+       ahead; r29 routed, check-clocks: skew 255.3 ps at SS and 207.0 ps at FF
    * - CR-4
      - One BIST controller near the pin launches into all 19 macros, so a far macro must lead
        a padded near branch, and 15 ps of lead may not cover 50 ps of macro hold with the
@@ -192,58 +193,59 @@ test or run exists and passes.
      - The macros take the driver nearest their target lead; where no driver is early
        enough, the hold is repaired outside the channels on the macro input paths, which the
        requirements allow (only the read-data nets are kept free of cells).
-     - DR-11 table of the tree report; routed hold on r20 at the macro inputs: +74.9 ps at SS
-       and +5.3 ps at FF (the flow's timing view, func, one corner a session), met with repair
-       buffers
+     - DR-11 table of the tree report; routed hold on r29 at the macro inputs: +69.1 ps at SS
+       and +5.8 ps at FF (a probe with the flow's routed-view commands on the final database
+       and extraction, func, one session a corner), met with repair buffers
    * - CR-5
      - ``axi_clk`` has no phase at the boundary, so the AXI ports could lose a core cycle.
      - high
      - No change: the SoC gives the phase on ``axi_phase``, the divider's gate is enabled from
        it and ``axi_clk`` is a generated clock with edges 1 2 5 (DR-1).
-     - DR-1's bench runs; sign-off crossings and slack in func
+     - DR-1's bench runs; sign-off crossings and slack in func on r29
    * - CR-6
      - The plan section does not say how scan shift clocks the gate copies and the divider.
      - medium
      - No change: ``test_mode`` opens every clock gate through its test enable, the copies
        share the original gate's enable and test-enable nets, and shift is timed on
        ``scan_clk`` (plan, section Clocks, resets and modes).
-     - make check-scan on r20's final netlist; sign-off slack in shift (r20)
+     - make check-scan on r29's final database (24 chains, 1,144 bits each); sign-off slack in
+       shift on r29 (setup +516.1 ps at SS)
    * - CR-7
      - The plan states no clock slew limit for the tree.
      - medium
      - Clock slew is held by sign-off's clocks check at TT (60 ps at register clock pins); the
        constraints set no clock-path transition limit.
-     - sign-off clocks on r24: 52.5 ps, met (r20: 103.8 ps, a miss)
+     - sign-off clocks on r29: 49.8 ps, met (r20: 103.8 ps, a miss)
    * - CR-8
      - The plan routes signals on M2 to M7, while the requirements allow M1 to M7.
      - low
      - No change: M2 to M7 lies within the requirements' range, and M1 holds the cells' pins
        and rails.
-     - check_floorplan (routing layers)
+     - check_floorplan (routing layers) on r29's final database
    * - CR-9
      - The pixel outputs leave from the east edge, where the clock arrives latest, which
        leaves about 183 ps of the 380 ps output budget for the path to the pin.
      - low
      - No change: the output registers sit at the east edge with no logic after them; the
        port budget is judged by sign-off.
-     - sign-off sdc (32 of 32) and slack on r20: no miss at the pixel outputs; sign-off
-       clocks on r24: port skew at most 42.3 ps against 47.05 ps, after the ECO's clock
-       pass moved fourteen pixel output registers of the far ribs and ``u_blender.pixel_de``
-       to leaves on earlier tile nets (r22: 82.6 ps at FF, 15 registers over)
+     - sign-off sdc (32 of 32) and slack on r29: no miss at the pixel outputs; sign-off
+       clocks on r29: port skew at most 38.2 ps (FF) against 47.05 ps, none of the 461 port
+       registers over, after the ECO's clock pass gave the late port registers three new
+       leaves on earlier tile nets (r22: 82.6 ps at FF, 15 registers over)
    * - R2-1
      - The half layer's extent and the source point at the gaze were not stated. A renderer
        that drew it full-field would be displaced by 220 source columns at gaze x 1,000.
      - high
      - The plan's layer table gives each layer's source size, shown region and the source
        point at the gaze, for any gaze. The half layer is drawn centred on the gaze.
-     - model (layer table); bench run ``geometry`` with gaze (1000, 720) and a uniform half scale
+     - model (layer table); bench run ``geometry`` with gaze (1000, 720) and a uniform half scale, in r29's record run
    * - R2-2
      - The drop rule dropped the next frame's lines that the DMA sent right after the last
        needed line, so frame N+1 lost its inset.
      - high
      - The drop rule ends at the next ``sof`` beat, which waits with ready low until the next
        frame's line-0 probe.
-     - bench run ``workload`` (next frame sent straight after the last needed line, inset included)
+     - bench run ``workload`` (next frame sent straight after the last needed line, inset included) in r29's record run
    * - R2-3
      - A legal table moved the window back by 1.55 columns in one pixel, to a word that
        prefetch had already passed, with no status bit.
@@ -251,21 +253,21 @@ test or run exists and passes.
      - Columns are selected by absolute source column from the current, previous and next
        words. The table limit bounds the column step to -2 to +2, and a missing word beyond
        it sets the warp-range bit.
-     - bench run ``table`` (the step table at gaze (1440, 720), where the quarter column steps back)
+     - bench run ``table`` (the step table at gaze (1440, 720), where the quarter column steps back) in r29's record run
    * - R2-4
      - Table writes during BIST were answered OKAY and lost, and the display could start
        during BIST.
      - medium
      - During BIST, table writes and starts answer SLVERR, the display stays off and the
        layer readies are low. BIST overwrites the table.
-     - bench run ``bist``
+     - bench run ``bist`` in r29's record run
    * - R2-5
      - With gaze on the top edge the half layer needs row 719 on line 0, but the probe ran in
        the blank just before line 0, so about 95 lines showed wrong rows.
      - medium
      - Line 0 is probed right after the table window, and the interface gives the blank that
        the worst gaze needs (261,725 cycles).
-     - bench run ``top_gaze`` (gaze (0, 0): 719 half lines dropped before line 0)
+     - bench run ``top_gaze`` (gaze (0, 0): 719 half lines dropped before line 0) in r29's record run
 
 Mutant survivors
 ----------------

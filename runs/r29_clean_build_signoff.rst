@@ -75,8 +75,8 @@ routed view's commands with every macro input but the clock as endpoint) gives t
 functional path into a macro input as +227.4 ps at SS, from
 ``u_quarter_buffer.mem_wdata[111]`` through the BIST multiplexer to ``wd_in[111]`` of
 ``quarter_line[7]``. Hold at the macro inputs is +69.1 ps at SS (``addr_in[2]`` of
-``quarter_line[6]``) and +5.8 ps at FF (``addr_in[7]`` of ``half_line[2]``). The probe is not a
-committed script.
+``quarter_line[6]``) and +5.8 ps at FF (``addr_in[7]`` of ``half_line[2]``). The probe is
+runs/r29_macro_inputs.tcl, and its lines are in the excerpts.
 
 Own checks and open items
 -------------------------

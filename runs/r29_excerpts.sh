@@ -37,5 +37,8 @@ cat $R/nyons_fvu/runs/signoff.csv
 echo
 echo "== DR-11 in the flow's final clock report (reports/final_clocks.txt, macro table)"
 sed -n '/^macro  /,$p' $B/reports/final_clocks.txt
+echo
+echo "== macro inputs (runs/r29_macro_inputs.tcl, func at SS and at FF on the final database and extraction)"
+for c in SS FF; do echo "-- $c"; grep -E "macro input pins|^Startpoint|^Endpoint|slack \(|u_macro/" /var/cache/nyons_fvu/work/s12/macro_$c.log; done
 } > $O
 wc -l $O
