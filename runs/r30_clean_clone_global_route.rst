@@ -43,7 +43,8 @@ route takes about 23 GB and the record run and the release run shared the machin
        report (``reports/global_route_timing.txt``) is equal
 
 The difference in the global-route database lies in the order that the database keeps, not in
-the design: placement, netlist and every count and slack in the log agree. Whether the
-detailed route of r30's database would equal r25's was not run. The stages after global routing
+the design: placement, netlist and every count and slack in the log agree. The route stage's
+key hashes its input database, so a fresh clone's detailed route and every stage after it
+are keyed apart from r25's and are built anew. The stages after global routing
 (detailed route, ECO, hold pass, final) were therefore not rebuilt from a fresh clone, and
 r29's own folder is the only build of them.

@@ -171,11 +171,12 @@ causes):
 - r29 is r25's clean build (a clean clone of e000f31 in an empty build folder) with later
   commits pulled in, each stage run again when its inputs changed by content: the stages
   through detailed routing are r25's, the ECO r28's (1efcbdf) and the hold pass and the final
-  stage r29's (d9ffb15). A clean checkout of main builds the same stages by their keys. A
-  fresh clone of 2ad7e82 (r30) rebuilt synthesis through the tree byte for byte and global
-  routing to an equal DEF, but its database differs in the order of one internal list, and
-  detailed routing, the ECO and the hold pass have not been rebuilt from a fresh clone. One
-  `make signoff` of a fresh clone in an empty folder has not been run end to end.
+  stage r29's (d9ffb15). A fresh clone of 2ad7e82 (r30) rebuilt synthesis through the tree
+  byte for byte and global routing to an equal DEF, but its global-route database differs
+  from r25's in the order of one internal list. Each stage's key hashes its input database, so
+  from detailed routing on a fresh clone builds stages of its own, and whether they equal
+  r29's has not been shown. One `make signoff` of a fresh clone in an empty folder has not
+  been run end to end.
 - The SS pass of r28 (r29's ECO) put 3 slew buffers in macro channels (none is a hold cell; the plan's
   rule is for hold cells).
 - Each detailed route of the ECO and its hold pass in r25 needed two or three attempts, as
@@ -282,8 +283,8 @@ everything and runs every check of `signoff` and the project's own checks on the
 for byte from a clean checkout, but in r24's session a clean rebuild's placed database had two
 repeaters mirrored against r24's; from 24abd47 the place stage leaves out the step that
 mirrored them, and r25's clean placement equals the three others made since, byte for byte;
-from 2a9a75c a clean checkout builds r25's stages to detailed routing again, r28's ECO and
-r29's hold pass and final stage after them by their keys (see Open);
+from 2a9a75c a clean checkout builds r25's stages through the tree byte for byte again and
+its global route to an equal DEF (see Open);
 `SIGNOFF_ARGS=--record` makes it the record run, and `SIGNOFF_JOBS` sets its cores).
 `make checks` runs the project's own checks, `make check-v1 V1_INPUT=<def>` judges the corner
 spacing of every V1 cut of a routed DEF over the whole die (sign-off's deck draws a sample of
