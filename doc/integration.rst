@@ -7,7 +7,7 @@ divides its own AXI clock, and it is configured over AXI4-Lite. Ports, registers
 rules are in the Nyons-FVU interface note, the scan and BIST procedures in the Nyons-FVU test
 note and every pin's place in the Nyons-FVU pins table.
 
-The views and figures below come from run r29, which will become release 1.1. It is the build
+The views and figures below come from run r29, which is release 1.1. It is the build
 of a clean checkout of e000f31 in an empty build folder, in which the ECO stage was later run
 again with 1efcbdf and d719865, followed by the post-route hold pass of d9ffb15 and the final
 stage. r29 is signed off. Its sign-off record run ends ``SIGNOFF PASS`` with 29 checks

@@ -32,6 +32,9 @@ echo
 echo "== own checks after the record run (the tail of make signoff's output)"
 grep -E 'check-|PASS|FAIL|Error|MISSED$|: met$|utilization|checks passed' $R/signoff29.log | grep -v '^signoff:' | sed -n '/^SIGNOFF/,$p'
 echo
+echo "== release run (signoff run signoff/nyons_fvu.toml -j 8 --release, checkout of 1a2d9ea): verdict lines"
+grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $R/release29.log
+echo
 echo "== figures that the record run wrote to runs/signoff.csv"
 cat $R/nyons_fvu/runs/signoff.csv
 echo

@@ -339,9 +339,9 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - +17.3
      - +2.5 (FF, signoff, every mode); +4.4 SS, +6.3 TT
      - 0
-     - router 0 markers; record run SIGNOFF PASS, 29 checks; no V1 pair under 23 nm over the die (check-v1)
+     - router 0 markers; record run SIGNOFF PASS, 29 checks; release run (release 1.1) SIGNOFF PASS, 30 checks; no V1 pair under 23 nm over the die (check-v1)
      - 21,017 (signoff)
-     - r29_clean_build_signoff.rst, r29_routed.png, r29_excerpts.txt
+     - r29_clean_build_signoff.rst, release_1.1.rst, r29_routed.png, r29_excerpts.txt
    * - r30
      - 5bad727
      - fresh clone of 2ad7e82 in an empty folder, global route; stages to the tree equal to r25's byte for byte, global route equal as DEF

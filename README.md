@@ -38,9 +38,10 @@ them, not `signoff`: clock insertion and skew (check-clocks) and DR-11's macro c
 Each had three tree designs, and each stands in `signoff/pending` with its best figure and
 cause. The macro channels also still hold 571 hold cells, which goes against the plan.
 
-Release 1.0 is commit 0cb10d7, built as run r20 from a clean checkout
-(runs/release_1.0.rst). Release 1.1 is r29 (see Release). r24, the first run signed off, is
-r20's detailed route taken through later ECO passes and was never rebuilt.
+Release 1.1 is r29, from commit 1a2d9ea, whose release run also ends SIGNOFF PASS (see
+Release). Release 1.0 is commit 0cb10d7, built as run r20 from a clean checkout
+(runs/release_1.0.rst). r24, the first run signed off, is r20's detailed route taken through
+later ECO passes and was never rebuilt.
 The RTL is complete at full size and frozen (see RTL freeze).
 
 Closed:
@@ -309,26 +310,32 @@ which `make ci` also judges clean.
 
 ## Release
 
-Release 1.0 is commit 0cb10d7, built as run r20 (runs/release_1.0.rst). It is not signed off:
-the release run (`signoff run signoff/nyons_fvu.toml --release`, 2 h 7 min at `-j 5`) ends
-SIGNOFF FAIL with 26 checks passing, and the record run (1 h 56 min at `-j 8`) SIGNOFF FAIL
-with 25, the misses being the open items above.
+Release 1.1 is run r29, from commit 1a2d9ea (runs/release_1.1.rst). It is signed off: the
+record run of 2ad7e82 ends SIGNOFF PASS with 29 checks passing, and the release run
+(`signoff run signoff/nyons_fvu.toml -j 8 --release`, 1 h 38 min, from a checkout of 1a2d9ea
+on the same build folder) ends SIGNOFF PASS with 30, its record check finding all 20 figures
+within 2% of runs/signoff.csv.
 
-- Delivered: the views of `make handoff` (GDS, LEF abstract, Liberty models of func and bist at
-  SS, TT and FF, the final netlist and the one with physical-only cells, SPEF, standalone SDC of
-  func, bist and shift, pin table and scan chain files), with the integration note, the test
-  note and the pin table in `doc/`.
-- Rebuild: from a clean checkout of 0cb10d7 with an empty build folder, `make signoff
-  NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` (2 h 24 min of flow, then
-  the record run and the own checks), `make -j2 handoff NUM_CORES=8 ROUTE_CORES=14` (14
-  minutes) and `signoff run signoff/nyons_fvu.toml --release --out
-  build/signoff_release/nyons_fvu`.
-  The thread counts belong to the stages' keys, so other counts rebuild from synthesis.
+- Delivered: the views of `make handoff` on r29 (GDS, LEF abstract, Liberty models of func and
+  bist at SS, TT and FF, the final netlist and the one with physical-only cells, SPEF,
+  standalone SDC of func, bist and shift, pin table and scan chain files), with the
+  integration note, the test note and the pin table in `doc/`.
+- Rebuild: `make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`,
+  `make -j2 handoff NUM_CORES=8 ROUTE_CORES=14` and `signoff run signoff/nyons_fvu.toml
+  --release --out build/signoff_release/nyons_fvu`. The thread counts belong to the stages'
+  keys, so other counts rebuild from synthesis. r29's stages were built in one folder pulled
+  forward from a clean clone of e000f31 (see Open); a fresh clone rebuilds them through the
+  tree byte for byte.
 - Known limitations: the open items above. Timing on macro paths and the power and IR figures
-  rest on the macros' typical-only views, so they are estimates. The clock misses its insertion,
-  skew, slew and port skew limits, so an integrator must balance against the insertion delays
-  of the integration note. Hold inside the block misses by up to 5.3 ps at FF on ten endpoints,
-  nine of them scan inputs, so scan shift at the fast corner is not assured.
+  rest on the macros' typical-only views, so they are estimates. The clock misses the plan's
+  insertion and skew limits (check-clocks), so an integrator must balance against the
+  insertion delays of the integration note. Hold at FF is met by 2.5 ps, and the hand-off's
+  standalone SDC files read at TT and FF show input hold misses that sign-off does not have
+  (see Open).
+
+Release 1.0 is commit 0cb10d7, built as run r20 from a clean checkout (runs/release_1.0.rst).
+It was not signed off: its release run ended SIGNOFF FAIL with 26 checks passing and its
+record run with 25.
 
 ## Tools
 
