@@ -13,11 +13,11 @@ r29 is r25's build folder. r25 is a clean clone of e000f31 built in an empty fol
 (runs/r25_clean_build.rst). The folder was later pulled forward, and each stage ran again
 only where its inputs changed by content: the ECO at 1efcbdf (r28, runs/r28_eco_rerun.rst),
 the post-route hold pass and the final stage at d9ffb15 (r29,
-runs/r29_clean_build_signoff.rst). A fresh clone of 2ad7e82 rebuilt the stages through the
-tree byte for byte and the global route to an equal DEF (r30,
-runs/r30_clean_clone_global_route.rst). Its global-route database differs from r25's in the
-order of one internal list, and since each stage's key hashes its input database, the later
-stages of a fresh clone are its own. They were built once, in r29's folder.
+runs/r29_clean_build_signoff.rst). A fresh clone of 2ad7e82 in an empty folder (r30,
+runs/r30_clean_clone_global_route.rst) rebuilt the stages through the tree byte for byte,
+and the later stages, which it keys apart because its global-route database differs from
+r25's in the order of one internal list, to the same design: its final DEF and netlist equal
+r29's byte for byte and its extraction equals r29's but for the header.
 
 .. list-table::
    :header-rows: 1

@@ -344,15 +344,15 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - r29_clean_build_signoff.rst, release_1.1.rst, r29_routed.png, r29_excerpts.txt
    * - r30
      - 5bad727
-     - fresh clone of 2ad7e82 in an empty folder, global route; stages to the tree equal to r25's byte for byte, global route equal as DEF
-     - not timed
-     - not timed
-     - not timed
-     - not timed
-     - 0 (r25's)
-     - not routed
-     - not measured
-     - r30_clean_clone_global_route.rst
+     - fresh clone of 2ad7e82 in an empty folder, make global_route, route and final; stages to the tree equal to r25's byte for byte, global and detailed route equal as DEF, final DEF and netlist equal to r29's byte for byte
+     - as r29 (same final views)
+     - 0
+     - as r29
+     - as r29
+     - 0
+     - router 0 markers; no signoff run on its own folder
+     - as r29
+     - r30_clean_clone_global_route.rst, r30_excerpts.txt
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 

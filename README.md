@@ -24,9 +24,11 @@ of e000f31 was built in an empty folder as r25 (runs/r25_clean_build.rst), and t
 then pulled forward, each stage running again only where its inputs changed by content. The
 stages through detailed routing are r25's. The ECO ran again at 1efcbdf (r28,
 runs/r28_eco_rerun.rst), and the post-route hold pass and the final stage at d9ffb15. A fresh
-clone of 2ad7e82 rebuilt every stage through the tree byte for byte and the global route to
-an equal DEF (r30, runs/r30_clean_clone_global_route.rst). The stages after it were not
-rebuilt from a fresh clone.
+clone of 2ad7e82 in an empty folder (r30, runs/r30_clean_clone_global_route.rst) rebuilt
+every stage through the tree byte for byte and the rest to the same design: its final DEF
+and netlist equal r29's byte for byte, and its extraction and GDS equal r29's but for the
+header and the time stamps.
+No `signoff` run was made on r30's own folder.
 
 r29 closes r28's one failed check. r28's drc marker was a V1 of `clk_tile_92` 20.6 nm corner
 to corner from a cut of the clock gate `clk_icg_25_5`, made by the ECO's last route. The hold
@@ -173,11 +175,13 @@ causes):
   commits pulled in, each stage run again when its inputs changed by content: the stages
   through detailed routing are r25's, the ECO r28's (1efcbdf) and the hold pass and the final
   stage r29's (d9ffb15). A fresh clone of 2ad7e82 (r30) rebuilt synthesis through the tree
-  byte for byte and global routing to an equal DEF, but its global-route database differs
-  from r25's in the order of one internal list. Each stage's key hashes its input database, so
-  from detailed routing on a fresh clone builds stages of its own, and whether they equal
-  r29's has not been shown. One `make signoff` of a fresh clone in an empty folder has not
-  been run end to end.
+  byte for byte. Its global-route database differs from r25's in the order of one internal
+  list, and each stage's key hashes its input database, so from detailed routing on the fresh
+  clone built stages of its own. They gave the same design: routed DEF, final DEF and final
+  netlist equal to r25's and r29's byte for byte, extraction equal but for its header, every
+  ECO and hold-pass report equal. One `make signoff` of a fresh clone in an empty folder has
+  still not been run end to end: r30's final views were compared with r29's, which the record
+  and release runs judged, and were not judged by `signoff` in r30's own folder.
 - The SS pass of r28 (r29's ECO) put 3 slew buffers in macro channels (none is a hold cell; the plan's
   rule is for hold cells).
 - Each detailed route of the ECO and its hold pass in r25 needed two or three attempts, as
@@ -285,7 +289,7 @@ for byte from a clean checkout, but in r24's session a clean rebuild's placed da
 repeaters mirrored against r24's; from 24abd47 the place stage leaves out the step that
 mirrored them, and r25's clean placement equals the three others made since, byte for byte;
 from 2a9a75c a clean checkout builds r25's stages through the tree byte for byte again and
-its global route to an equal DEF (see Open);
+r29's final DEF and netlist byte for byte (r30, see Open);
 `SIGNOFF_ARGS=--record` makes it the record run, and `SIGNOFF_JOBS` sets its cores).
 `make checks` runs the project's own checks, `make check-v1 V1_INPUT=<def>` judges the corner
 spacing of every V1 cut of a routed DEF over the whole die (sign-off's deck draws a sample of
@@ -324,8 +328,8 @@ within 2% of runs/signoff.csv.
   `make -j2 handoff NUM_CORES=8 ROUTE_CORES=14` and `signoff run signoff/nyons_fvu.toml
   --release --out build/signoff_release/nyons_fvu`. The thread counts belong to the stages'
   keys, so other counts rebuild from synthesis. r29's stages were built in one folder pulled
-  forward from a clean clone of e000f31 (see Open); a fresh clone rebuilds them through the
-  tree byte for byte.
+  forward from a clean clone of e000f31 (see Open); a fresh clone rebuilds them to the same
+  final DEF and netlist (r30).
 - Known limitations: the open items above. Timing on macro paths and the power and IR figures
   rest on the macros' typical-only views, so they are estimates. The clock misses the plan's
   insertion and skew limits (check-clocks), so an integrator must balance against the
