@@ -264,9 +264,9 @@ endpoint, no constraint that matches nothing, legal macros, connected supplies),
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF and
 `signoff run --early` on the placed database.
-`.ci/run` installs what it needs and calls it; a clean clone of 1a2d9ea, whose stages are
-those of d9ffb15, ran it green with an empty HOME in 21 minutes, pinned to four cores beside
-the release run (bec0edb's took 22 minutes on the whole machine). The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; clean clones of 1a2d9ea and ae57f4d, whose
+stages are those of d9ffb15, ran it green with an empty HOME in 21 minutes each, pinned to
+four cores beside other runs (bec0edb's took 22 minutes on the whole machine). The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree (`SCAN_ORDER=1` adds the trial stage that puts the scan
 chains in order by clock net once it is built, flow/scan_order.tcl; off by default), global
 and detailed routing, the
