@@ -271,7 +271,7 @@ test or run exists and passes.
        the blank just before line 0, so about 95 lines showed wrong rows.
      - medium
      - Line 0 is probed right after the table window, and the interface gives the blank that
-       the worst gaze needs (261,725 cycles).
+       the worst gaze needs (519,479 cycles from the probe of the previous frame's last line).
      - bench run ``top_gaze`` (gaze (0, 0): 719 half lines dropped before line 0) in r29's record run
 
 Mutant survivors

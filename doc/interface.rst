@@ -174,12 +174,16 @@ dropped, and the others are written to the line buffer as soon as a buffer line 
 still needed. So a quarter line takes at least 181 cycles, a half line 361 and an inset line
 193. While the line alignment is unknown (after reset) beats are taken one every two cycles.
 
-A beat with ``sof`` high is held, with ``ready`` low, until the line-0 probe of the next frame
-(section Frame timing), so no line of frame N+1 is judged against the gaze of frame N. After
-reset, beats are taken and dropped until the first ``sof`` beat, which is then held in the same
-way. A ``sof`` beat that comes before all lines of a frame have arrived ends that frame: lines
-that were not sent are never filled, and an output line that needs one sets the layer's
-underrun bit.
+A ``sof`` beat is taken at once if a line-0 probe (section Frame timing) has run since the
+layer's previous ``sof`` beat was taken. Otherwise it is held, with ``ready`` low, until the next
+probe. Normally the DMA sends the ``sof`` beat ahead of the probe of its frame, so the beat waits
+for the probe and no line of frame N+1 is judged against the gaze of frame N. A ``sof`` beat
+that comes after that probe (the DMA is late, or the display was switched off) is taken at once,
+and its lines are judged against the frame of the latest probe, even if that frame has ended.
+After reset, beats are taken and dropped until the first ``sof`` beat, which is then held until
+the next probe. A ``sof`` beat that comes before all lines of a frame have arrived ends that
+frame: lines that were not sent are never filled, and an output line that needs one sets the
+layer's underrun bit.
 
 The DMA must keep ahead of the display. For the quarter and half layers, the first words of
 each output line are read in the horizontal blank before it. If one of the line's six resident
@@ -190,9 +194,10 @@ read. The pixel values of such a line are not specified.
 Gaze
 ----
 
-The latest sample (``gaze_valid`` high) is held. At the start of each frame the held value is
-copied for the frame, with each coordinate clamped to 2,879. A sample taken at the edge at
-which the frame starts belongs to the next frame. The copied value is readable in ``GAZE``.
+The latest sample (``gaze_valid`` high) is held. Reset sets the held sample to (0, 0). At the
+start of each frame the held value is copied for the frame, with each coordinate clamped to
+2,879. A sample taken at the edge at which the frame starts belongs to the next frame. The
+copied value is readable in ``GAZE``.
 
 Clocks
 ------
@@ -222,6 +227,9 @@ the core domain. Neither can be reset alone.
   the line buffers refill from the next frame.
 - An access to the table or to ``BIST_CONTROL`` while the core domain is in reset is answered
   SLVERR and changes nothing.
+- A table write or BIST start performed at the edge at which the core domain enters reset is
+  answered OKAY, but the core is already in reset when the command reaches it, so the entry is
+  not written and no run starts.
 - The first access in the first AXI cycle after the AXI domain leaves reset is served normally.
 
 Register port
@@ -230,11 +238,13 @@ Register port
 AXI4-Lite with a 12-bit byte address and 32-bit data. Address bits [1:0] are ignored.
 ``awready`` and ``wready`` are high while no write is in progress. The block takes the address
 and data beats in either order and performs the write at the edge at which it holds both, where
-it also raises ``bvalid``. The readies rise again after the response is taken. ``arready`` is
-high while no read is in progress. The read is performed at the edge at which the address is
-taken, where ``rvalid`` rises, and ``arready`` rises again after the data is taken. A read and a
-write performed at the same edge are independent, and the read returns the value from before
-the write. ``wstrb`` selects bytes for registers. Responses are OKAY (0) or SLVERR (2).
+it also raises ``bvalid``. A channel's ready falls when it takes its beat, while the other keeps
+its ready until it takes its own. Both rise at the edge at which ``bvalid`` and ``bready`` are
+both high. ``arready`` is high while no read is in progress. The read is performed at the edge
+at which the address is taken, where ``rvalid`` rises and ``arready`` falls. ``arready`` rises
+at the edge at which ``rvalid`` and ``rready`` are both high. A read and a write performed at the
+same edge are independent, and the read returns the value from before the write. ``wstrb``
+selects bytes for registers. Responses are OKAY (0) or SLVERR (2).
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +314,8 @@ the write. ``wstrb`` selects bytes for registers. Responses are OKAY (0) or SLVE
      - [4] ``warp_range_quarter``
      - W1C
      - 0
-     - a quarter window row was clamped to the resident lines, or a column was missing
+     - sets where a quarter window row is replaced by a resident row and the layer's weight is
+       not 0, and at every source-column step beyond -2 to +2, whatever the layer's weight
    * -
      -
      - [5] ``warp_range_half``
@@ -421,13 +432,42 @@ the write. ``wstrb`` selects bytes for registers. Responses are OKAY (0) or SLVE
      - radial table entry i = (address - 0x400) / 4
 
 Writes to RO fields are ignored and answered OKAY. Reads of write-only fields return 0.
-Reads of the table and accesses to unmapped addresses are answered SLVERR with zero data.
-The clamps in the table are applied where the core uses a value, and the register reads back
-what was written. Geometry, shift, threshold and feather settings are copied by the core at
-the start of each frame, so a change takes effect with the next frame.
+Bits outside the fields read 0, and writes to them are ignored. Reads of the table and
+accesses to unmapped addresses are answered SLVERR with zero data. The clamps in the table
+are applied where the core uses a value, and the register reads back what was written.
+Geometry, shift, threshold and feather settings are copied by the core at the start of each
+frame, so a change takes effect with the next frame. A register written at an AXI edge is seen
+by the core from the next core edge, so a frame that starts there takes the new value.
 
 ``BIST_RESULT`` bits 0 to 7 are ``quarter_line[0:7]``, bits 8 to 15 ``half_line[0:7]``, bits 16
 and 17 ``inset_line[0:1]`` and bit 18 ``radial_table``.
+
+A read returns ``STATUS`` and ``GAZE`` as the core holds them in the core cycle that ends at
+the AXI edge at which the read is performed. A change that the core makes at a core edge is
+therefore readable from the first AXI edge after it, one or two core cycles later. ``EVENTS``
+bits are set at AXI edges as the table below gives, and ``irq`` rises at the edge at which an
+enabled bit sets. A read performed at that edge still returns the bit clear, and a read at the
+next AXI edge, two core cycles later, returns it set. For example, the first frame after an
+enabling write starts at a core edge that is not an AXI edge (section Frame timing). So
+``display_active`` and ``GAZE`` are readable from the first AXI edge after the start edge, one
+core cycle later, and ``window_start`` from the second, three core cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EVENTS`` bit
+     - the bit sets at
+   * - ``window_start``
+     - the first AXI edge after the frame's start edge
+   * - ``bist_end``
+     - the first AXI edge after the core edge at which ``bist_busy`` falls (section BIST)
+   * - ``warp_range_quarter``, ``warp_range_half``
+     - the AXI edge 13 or 14 core cycles after the strobe of the pixel that sets it
+   * - ``underrun_quarter``, ``underrun_half``
+     - the AXI edge 19 or 20 core cycles after raster position ``H_ACTIVE`` - 1 of the line
+       before the line concerned (of the last blank line for line 0)
+   * - ``underrun_inset``
+     - the AXI edge 20 or 21 core cycles after the strobe of the pixel that sets it
 
 Table writes
 ------------
@@ -448,8 +488,9 @@ BIST
 
 A write of 1 to ``BIST_CONTROL.start`` is accepted (OKAY) only while the core is out of reset,
 ``STATUS.display_active`` is 0 and BIST is not running. Otherwise it is answered SLVERR and does
-nothing. An accepted start clears ``BIST_RESULT`` and ``STATUS.bist_done`` and runs March C- on
-all 19 macros. While BIST runs:
+nothing. A write to ``BIST_CONTROL`` that does not set ``start`` (bit 0 or ``wstrb[0]`` clear) is
+answered OKAY and does nothing, unless the core domain is in reset. An accepted start clears
+``BIST_RESULT`` and ``STATUS.bist_done`` and runs March C- on all 19 macros. While BIST runs:
 
 - table writes and further starts are answered SLVERR;
 - the core's display enable stays 0, so no frame starts, even if ``CONTROL.display_enable`` is
@@ -457,8 +498,12 @@ all 19 macros. While BIST runs:
 - the layer readies are low.
 
 At the end ``BIST_RESULT`` holds one fail bit per macro, ``STATUS.bist_done`` sets and
-``EVENTS.bist_end`` sets. A run takes 2,700 core cycles or fewer. BIST overwrites every macro:
-the table must be written again afterwards, and the line buffers refill from the next frame.
+``EVENTS.bist_end`` sets. A run takes exactly 2,566 core cycles, from the AXI edge at which the
+start is performed to the core edge at which ``STATUS.bist_busy`` falls and ``STATUS.bist_done``
+sets, whatever the results. ``EVENTS.bist_end`` sets and ``irq`` rises at the next AXI edge,
+2,568 core cycles after the start. Software should rely on the bound of 2,700 core cycles
+rather than on the exact length. BIST overwrites every macro: the table must be written again
+afterwards, and the line buffers refill from the next frame.
 
 Frame timing
 ------------
@@ -472,28 +517,37 @@ While ``STATUS.display_active`` is 0 the raster waits at the start of a frame. A
 that is not an AXI clock edge, at which the core sees ``CONTROL.display_enable`` = 1, is out of
 reset, and has no BIST run active or starting, a frame starts: the cycle that begins at that
 edge is cycle 0 of the frame's vertical blank. Starting only between AXI edges lets a BIST
-start that is performed at the same AXI edge as the enabling write win. Frames then follow each other without a gap. At the start of each frame
-the core copies the settings and the gaze and updates ``display_active`` from
-``CONTROL.display_enable``. If it is 0 the raster waits again.
+start that is performed at the same AXI edge as the enabling write win. Frames then follow
+each other without a gap. At the start of each frame the core copies the settings and the gaze
+and updates ``display_active`` from ``CONTROL.display_enable``. If it is 0 the raster waits
+again.
 
 For the first frame after ``display_enable`` is set, with the raster waiting, the start edge is
 the core edge after the AXI edge at which the enabling write is performed (where ``bvalid``
 rises). So the strobe of pixel (x, y) lies ``(V_BLANK + y) x h_total + x`` cycles after the
-cycle that begins one core edge after ``bvalid`` rises.
+cycle that begins one core edge after ``bvalid`` rises. If a BIST run is active or starting at
+that time, the frame starts at the core edge after the one at which ``STATUS.bist_busy`` falls
+(section BIST).
 
 In each frame:
 
 - The table write window is open from cycle 0 of the vertical blank for
-  ``TABLE_WINDOW x h_total - 8`` cycles. ``EVENTS.window_start`` sets when it opens.
+  ``TABLE_WINDOW x h_total - 8`` cycles. ``EVENTS.window_start`` sets when it opens. With
+  ``TABLE_WINDOW`` 0 no window opens and ``window_start`` does not set.
 - The line-0 probe runs at cycle ``TABLE_WINDOW x h_total`` of the vertical blank. From then on
   the streams are taken for the new frame: unneeded lines are dropped and the first needed
   lines fill.
 - The probe of every other line y runs in the horizontal blank before line y.
 
-The vertical blank after the window must leave the streams time to drop and fill up to the
-first needed lines. At the DMA's full rate of one beat a cycle the worst gaze needs 261,725
-cycles from the line-0 probe (725 half lines of 361 cycles, 91 lines at ``h_total`` = 2,896),
-set by the half layer with gaze on the top edge. Smaller figures hold where gaze and table need fewer dropped lines.
+The vertical blank must leave the streams time to take the rest of the previous frame and then
+to drop and fill up to the first needed lines of the new one. The DMA sends whole frames, so the
+lines of the previous frame that its last line does not need are still taken and dropped, from
+the probe of that line on, before the next ``sof`` beat. At the DMA's full rate of one beat a
+cycle the worst case is set by the half layer with the gaze moving from the bottom edge to the
+top edge. It takes 1,439 half lines of 361 cycles (714 of the previous frame and 725 of the new
+one), which is 519,479 cycles from the probe of the previous frame's last line, or about 180
+lines at ``h_total`` = 2,896. Smaller figures hold where gaze and table need fewer dropped
+lines.
 
 Output timing
 -------------
@@ -506,19 +560,23 @@ with pixel (0, 0). The shortest horizontal blank is 16 cycles, so a 2,880-pixel 
 Radial table limit
 ------------------
 
-The table must keep every layer's window within the line buffer. For every frame, gaze and
-layer:
+The table must keep every layer's window within the rows that the line buffer holds in time.
+For every frame, gaze and layer:
 
 - along each output line, the integer source rows of all pixels lie within two rows of each
   other (the probes then find them: the table must be monotonic in the index, either way);
 - along each output line, the integer source column of consecutive pixels changes by -2 to +2;
-- from one output line to the next, the smallest needed row does not decrease.
+- from one output line to the next, the smallest needed row does not decrease and rises by at
+  most two (of a layer's eight buffer lines, six are read while two fill, and the first words
+  of a line are read right after its probe).
 
 Beyond the row limit, each window row outside the six resident rows is replaced by the nearest
 resident row, exactly as the plan's row rule gives, and the layer's ``warp_range`` bit sets
 where that layer's weight is not zero. Beyond the column limit the pixel values are not
-specified and the layer's ``warp_range`` bit sets. Rows and columns outside a layer's own
-border are clamped silently.
+specified, and the layer's ``warp_range`` bit sets at every source-column step beyond -2 to +2,
+whatever the layer's weight. Where the smallest needed row decreases, or rises by more than
+two, the layer's underrun bit sets and the line's pixels are not specified. Rows and columns
+outside a layer's own border are clamped silently.
 
 Where requests meet
 -------------------

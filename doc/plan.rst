@@ -217,9 +217,11 @@ The inset has two macros that ping-pong. Output line y reads inset line y - gy +
 macro while the next line fills the other. Inset words are read in order, one every four
 pixels.
 
-A stream line that no output line of the frame needs (quarter and half: below the current R0;
-inset: outside the rows that the shown lines use) is taken and dropped. The drop rule applies
-up to the next ``sof`` beat, which waits for the next frame's line-0 probe.
+A stream line that no output line of the frame needs (quarter and half: below the current R0,
+and above R0 + 5 once the frame's last line has been probed; inset: outside the rows that the
+shown lines use) is taken and dropped. The drop rule applies up to the next ``sof`` beat, which
+is taken only once a line-0 probe has run since the layer's previous ``sof`` (Nyons-FVU
+interface note, section Layer streams).
 
 Memories
 --------
