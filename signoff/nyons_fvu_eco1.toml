@@ -9,9 +9,9 @@ gds = "build/nyons_fvu/eco1/final/6_final.gds"
 
 # ECO 1 ON THE FROZEN DESIGN'S FINAL DATABASE
 [frozen]
-start = "build/nyons_fvu/final/6_final.odb"
+start = "build/nyons_fvu/route_hold.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 rewires the fan-in of active_end and adds its cells in free sites, so every start cell keeps its place and the clock tree, pins and outline stay as they are"
+reason = "ECO 1 copies active_end's new fan-in cone into free sites and removes the old cone, so every other start cell keeps its place, and the clock tree, pins and outline stay as they are; the start is the routed database before fill, which the ECO's final stage places again"
 
 # MACROS
 [[macro]]

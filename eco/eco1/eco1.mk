@@ -1,7 +1,7 @@
 # ECO 1: ACTIVE_END AT THE FRAME'S START EDGE
 # The RTL and testbench changes are patches on copies of the frozen sources. The copies are
-# synthesized as the ECO's reference netlist, and eco/eco1/eco.tcl makes the same change on the
-# final database of the frozen design.
+# synthesized as the ECO's reference netlist, and eco/eco1/eco.tcl copies the changed
+# registers' fan-in cone from it into the frozen design's routed database.
 ECO1 = $(OUT)/eco1
 ECO1_SOURCES = $(ECO1)/src
 ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/tb.patch
@@ -39,9 +39,10 @@ ECO1_REPORTS = $(ECO1)/reports
 ECO1_LYT = $(ECO1_FINAL)/klayout.lyt
 
 .PHONY: eco1 eco1-edit eco1-route eco1-final
-eco1-edit: eco-hold
-	$(call stage,eco1_edit,$(OUT)/route_hold.odb eco/eco1/eco.tcl flow/config.mk,\
-	  echo "  eco1 edit"; mkdir -p $(ECO1) && FLOW_INPUT=$(OUT)/route_hold.odb FLOW_OUTPUT=$(ECO1)/edit.odb \
+eco1-edit: eco-hold eco1-synth
+	$(call stage,eco1_edit,$(OUT)/route_hold.odb $(ECO1)/synth/1_synth.v eco/eco1/cone.py eco/eco1/eco.tcl flow/config.mk,\
+	  echo "  eco1 edit"; mkdir -p $(ECO1) && python3 eco/eco1/cone.py $(ECO1)/synth/1_synth.v $(ECO1)/cone.tcl && \
+	  ECO1_CONE=$(ECO1)/cone.tcl FLOW_INPUT=$(OUT)/route_hold.odb FLOW_OUTPUT=$(ECO1)/edit.odb \
 	    $(OPENROAD) eco/eco1/eco.tcl > $(LOGS)/eco1_edit.log 2>&1 || { tail -n 30 $(LOGS)/eco1_edit.log; exit 1; },\
 	  $(ECO1)/edit.odb)
 
