@@ -7,11 +7,33 @@ synth = "build/nyons_fvu/eco1/synth/1_synth.v"
 odb = "build/nyons_fvu/eco1/final/6_final.odb"
 gds = "build/nyons_fvu/eco1/final/6_final.gds"
 
-# ECO 1 ON THE FROZEN DESIGN'S FINAL DATABASE
+# ECO 1 ON THE FROZEN DESIGN'S ROUTED DATABASE
 [frozen]
 start = "build/nyons_fvu/route_hold.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 copies active_end's new fan-in cone into free sites and removes the old cone, so every other start cell keeps its place, and the clock tree, pins and outline stay as they are; the start is the routed database before fill, which the ECO's final stage places again"
+except = [
+  "_148710_", "_148711_", "_148712_", "_148713_", "_148714_", "_148715_", "_148716_",
+  "_148717_", "_148718_", "_148719_", "_148720_", "_148721_", "_148722_", "_148723_",
+  "_148727_", "_148728_", "_148729_", "_148730_", "_148731_", "_148732_", "_148733_",
+  "_148734_", "_148735_", "_148736_", "_148737_", "_148738_", "_148739_", "_148740_",
+  "_148741_", "_148742_", "_181791_", "_181792_"
+]
+reason = "ECO 1 copies active_end's new fan-in cone into free sites and removes the old cone (the cells under except), so every other start cell keeps its place, and the clock tree, pins and outline stay as they are; the start is the routed database before fill, which the ECO's final stage places again"
+
+# ECO 1'S TARGETS
+# The old cone of active_end (32 cells) is the only thing removed, and no other cell moves or
+# changes size.
+[[goal]]
+figure = "cells_removed"
+max = 32
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MACROS
 [[macro]]

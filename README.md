@@ -230,6 +230,21 @@ synthesized netlist and macros over the core) at 1.6:1. From here an RTL change 
 from a report, a review or a failing test. Coverage stands at 99.85% of lines and 99.76% of
 branches, above the 90% bar, with no exclusion.
 
+Changes after the freeze are ECOs in `eco/`, each with its RTL and testbench changes as
+patches that make applies to copies of `rtl/`, `tb/` and `model/`, a script on the frozen
+design's routed database and a sign-off configuration of its own at the same limits:
+
+- ECO 1 (`eco/eco1`, `signoff/nyons_fvu_eco1.toml`): `active_end` takes the new frame's
+  V_ACTIVE - 1 at the frame's start edge, because with TABLE_WINDOW 0 the line-0 probe reads
+  it in cycle 0 of the frame to flag the frame's last line. The other frame constants can
+  first act in cycle 1. The copies are synthesized as the ECO's reference
+  netlist (`make eco1-synth`); `eco/eco1/cone.py` writes the fan-in cone of `active_end` from
+  it, and `eco/eco1/eco.tcl` copies that cone into the routed database after the hold pass in
+  SLVT, reading the same registers and ports, removes the old cone, legalizes the copy with
+  every other cell locked and routes the changed nets again (`make eco1`). The testbench
+  change (`eco/eco1/tb.patch`) adds TABLE_WINDOW 0 frames after a one-line frame and the
+  reverse to the table run, which fails on the frozen RTL.
+
 ## Targets and results
 
 Figures from RTL commit 5bad727. Routed figures are from run r29 (r25's clean build with the
@@ -276,8 +291,8 @@ macros' typical-only views.
 make ci
 ```
 
-`make ci` runs `signoff run signoff/nyons_fvu.toml --only lock,design,bench,coverage,mutants`
-beside the flow from synthesis through global placement with its checks (no unconstrained
+`make ci` makes the patched copies of ECO 1 (`make eco1-sources`) and runs `signoff run
+signoff/nyons_fvu_eco1.toml --only lock,design,bench,coverage,mutants` on them beside the flow from synthesis through global placement with its checks (no unconstrained
 endpoint, no constraint that matches nothing, legal macros, connected supplies), then
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF,
@@ -326,9 +341,10 @@ standalone SDC of each mode and corner, pin table, scan chains) and reads each b
 tool, each SDC file against the project SDC's worst slacks at its corner (about 15 minutes at
 `-j2`); `make pins-doc HANDOFF_RUN=<run>` renews `doc/pins.rst` from its pin table.
 
-Each of the project's own checks has a `[[fault]]` entry in `signoff/nyons_fvu.toml`, which
-plants a bad input in a copy of the project and its build and names the message the check must
-fail with. `signoff run signoff/nyons_fvu.toml --only faults -j 3` runs the nine entries on
+Each of the project's own checks has a `[[fault]]` entry in `signoff/nyons_fvu.toml` and in
+`signoff/nyons_fvu_eco1.toml`, which plants a bad input in a copy of the project and its build
+and names the message the check must fail with. `signoff run signoff/nyons_fvu_eco1.toml
+--only faults -j 3` runs the nine entries on
 the build's synthesized netlist and placed database in about 7 minutes (360 s on r29's build
 at fdc3d92, 9 of 9; 490 s for eight in r24's record run), most of it in the two scan shift
 simulations, and they are left out of `make ci`. Because check-clocks misses its limits on
@@ -384,7 +400,8 @@ record run with 25.
 | `model/` | bit-exact reference model (SystemVerilog package) |
 | `tb/` | self-checking testbench, macro models with fault injection |
 | `flow/` | constraints for the three modes, ORFS synthesis settings, the project's own stages and checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations (the frozen design's and ECO 1's) and the locked limits |
+| `eco/` | ECOs after the RTL freeze: patches, database scripts and their reference configuration |
 | `doc/` | plan, interface note, design review, integration note, test note, pin table (generated) |
 | `runs/` | run table, run records, layout pictures |
 | `tests/` | benches of the project's own netlist checks |
