@@ -277,12 +277,14 @@ test or run exists and passes.
 Mutant survivors
 ----------------
 
-The mutants check of ``signoff`` on 01c97c8 (RTL and bench of 686f203) catches 29 of the 30
-mutants drawn over all modules (bar 85%) and 17 of the 20 drawn in control logic (bar 70%).
-Four survive, and the check's own proof does not decide them within its time limit. We
-worked each one through against the plan and the RTL and found no input sequence for which
-any port differs in any cycle, so no test can catch them and none was added. The twelve bench
-runs pass with each of them on.
+The mutants check of ``signoff`` on ECO 1's copies of the RTL and bench (``make ci`` of
+4d8a2ac) catches 28 of the 30 mutants drawn over all modules (bar 85%) and 17 of the 20 drawn
+in control logic (bar 70%). Five survive, and the check's own proof does not decide them
+within its time limit. Mutants 22, 96, 102 and 107 survived on the frozen RTL as well
+(01c97c8, RTL and bench of 686f203, 29 of 30). We worked each one through against the plan
+and the RTL and found no input sequence for which any port differs in any cycle in func or
+bist, so no bench run can catch them and none was added. The twelve bench runs pass with each
+of them on.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +293,15 @@ runs pass with each of them on.
    * - mutant
      - change
      - why no port can differ
+   * - 17
+     - The test enable of the radial table's capture gate (``radial_table.u_capture_gate``,
+       pin SE of its ICG) is stuck at 0.
+     - The pin follows ``test_mode``, which is low in func and bist and in every bench run, and
+       the gate's enable alone then decides as before. With ``test_mode`` high the gate must
+       pass the clock so that the capture registers shift, and the scan chains that carry them
+       exist only in the netlist. The scan shift check (``make own-scan``) shifts 1,144 bits
+       through each of the 24 chains of the final netlist with ``test_mode`` high, the radial
+       table's capture registers among them, so a gate held closed there fails it.
    * - 22
      - Bit 1 of the address of one write into the half window's row-select copies
        (``u_half_buffer.c_row_select``) is inverted. The copy meant for window pixel P[0][3] is
