@@ -12,6 +12,9 @@ if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
 source $::env(ECO1_CONE)
+set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M6-$::env(FLOW_MAX_LAYER)
+set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) 0.25
+global_route -start_incremental
 
 # CONE INPUTS
 # Registers are found by their name up to the cell suffix ($_SDFF_PP0_), which synthesis gives
@@ -33,7 +36,17 @@ proc register_by_stem {name} {
   }
   lindex $found 0
 }
+# Each register input reaches the copy through a cell of its own placed at the register, so
+# that the register's net gains one pin and no wire. Without them, on r33's global route,
+# paths from u_raster.column[2] to u_feather.operand lost up to 3.4 ps and seven missed.
+# V_ACTIVE goes through a delay cell, since those are the copy's only paths near a hold miss
+# at FF: with the copy in SLVT the shortest ran from u_axi_regs.v_active[3] to active_end[3]
+# with 3.3 ps to spare.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set buffers {}
 set input_net {}
+set touched {}
 foreach input $cone_inputs {
   lassign $input net kind ref pin
   if {$kind eq "register"} {
@@ -41,7 +54,16 @@ foreach input $cone_inputs {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "register $ref has no connected $pin"
     }
-    dict set input_net $net [$iterm getNet]
+    set master [expr {[string first "u_axi_regs.v_active\\\[" $ref] == 0 ? $delay_master : $buffer_master}]
+    set buffer [odb::dbInst_create $block $master "eco1_input_[llength $buffers]"]
+    set buffered [odb::dbNet_create $block "eco1_input_net_[llength $buffers]"]
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $buffered
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    lappend buffers $buffer
+    dict set input_net $net $buffered
   } else {
     set bterm [$block findBTerm $ref]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -52,11 +74,6 @@ foreach input $cone_inputs {
 }
 
 # COPY
-set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M6-$::env(FLOW_MAX_LAYER)
-set_global_routing_layer_adjustment $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) 0.25
-global_route -start_incremental
-
-set touched {}
 set copies {}
 set cone_net {}
 proc copy_net {name} {
@@ -151,7 +168,7 @@ while {[llength $dead_nets]} {
 # PLACEMENT
 # Each copied cell starts at the mean of the cells it connects to, in a few passes, and is
 # then legalized with every other cell locked and the macro channels blocked.
-foreach inst $copies {
+foreach inst [concat $copies $buffers] {
   $inst setPlacementStatus PLACED
 }
 set placed {}
@@ -213,7 +230,7 @@ foreach left $macros {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $copies} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $copies && $inst ni $buffers} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -244,8 +261,8 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 
 # REPORT
 set out [open $reports/eco1.txt w]
-puts $out "eco1: [llength $copies] cells of active_end's cone copied from the ECO's netlist, reading [dict size $input_net] register outputs and ports; [llength $removed] cells of the old cone removed; [dict size $touched] nets routed again"
-foreach inst $copies {
+puts $out "eco1: [llength $copies] cells of active_end's cone copied from the ECO's netlist, reading [dict size $input_net] register outputs and ports, each through a buffer or delay cell of its own; [llength $removed] cells of the old cone removed; [dict size $touched] nets routed again"
+foreach inst [concat $copies $buffers] {
   puts $out "eco1: added [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
 }
 foreach cell $removed {
