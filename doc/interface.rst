@@ -214,8 +214,9 @@ Reset
 
 ``rst_n`` is asynchronous at the pin and low active. It must stay low for at least 16 core
 cycles. The core domain and the AXI domain each synchronize it in three stages on their own
-clock, so both enter and leave reset synchronously, the AXI domain up to six core cycles after
-the core domain. Neither can be reset alone.
+clock: a domain enters reset at the fourth of its own clock edges at which ``rst_n`` is low.
+Both enter and leave reset synchronously, the AXI domain up to six core cycles after the core
+domain. Neither can be reset alone.
 
 - Every ready and valid output (``*_ready``, ``s_axi_awready``, ``wready``, ``arready``,
   ``bvalid``, ``rvalid``) is low from one cycle of its own clock before its domain enters reset
@@ -227,8 +228,8 @@ the core domain. Neither can be reset alone.
   the line buffers refill from the next frame.
 - An access to the table or to ``BIST_CONTROL`` while the core domain is in reset is answered
   SLVERR and changes nothing.
-- A table write or BIST start performed at the edge at which the core domain enters reset is
-  answered OKAY, but the core is already in reset when the command reaches it, so the entry is
+- A table write or BIST start performed at the last core edge before the core domain enters
+  reset is answered OKAY, but the core is in reset when the command reaches it, so the entry is
   not written and no run starts.
 - The first access in the first AXI cycle after the AXI domain leaves reset is served normally.
 
