@@ -39,6 +39,10 @@ echo
 echo "== ECO 1 routed timing view (eco1/reports/timing_view/timing_view.txt)"
 cat $B/eco1/reports/timing_view/timing_view.txt 2>/dev/null || echo "(not made)"
 echo
+echo "== the frozen design's routed timing view (make timing-view on final/6_final.odb and its"
+echo "== extraction, VIEW_OUT=build/nyons_fvu/reports/timing_view_base, run after make signoff)"
+cat $B/reports/timing_view_base/timing_view.txt 2>/dev/null || echo "(not made)"
+echo
 echo "== sign-off of ECO 1 (signoff run signoff/nyons_fvu_eco1.toml, build/signoff.log): verdict lines"
 grep -E '^(PASS|FAIL|N/A) |^SIGNOFF|^ *note: (compared|survivor)|fail rule|^figures' $R/nyons_fvu/build/signoff.log
 echo
@@ -62,5 +66,11 @@ echo "== hand-off of ECO 1 (make -j4 handoff NUM_CORES=8 ROUTE_CORES=14; its log
 tail -n 8 $R/handoff_make.log
 echo "-- start, end, exit status"
 cat $R/handoff.start $R/handoff.end $R/handoff.rc
+echo
+echo "== release run (signoff run signoff/nyons_fvu_eco1.toml -j 12 --release"
+echo "== --out build/signoff_release/nyons_fvu_eco1, a checkout of d941d45): verdict lines"
+grep -E '^(PASS|FAIL|N/A) |^SIGNOFF|fail rule' $R/release.log 2>/dev/null || echo "(not run)"
+echo "-- start, end, exit status"
+cat $R/release.start $R/release.end $R/release.rc 2>/dev/null
 } > $O
 wc -l $O

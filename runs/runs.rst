@@ -375,6 +375,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - not routed
      - not measured
      - r32_channel_scan_order.rst
+   * - r33
+     - 5bad727, and ECO 1's patched copy
+     - a clone of 026f43e in an empty folder on a new machine, built to the GDS (every report that r29 kept equal), then pulled to 34b27c2: ECO 1 (active_end's fan-in cone copied from the patched synthesis, 115 cells and 83 input buffers, 32 cells removed, 292 nets routed again) to the GDS, then its record run and hand-off; release run from d941d45
+     - +17.3 (SS, signoff)
+     - 0
+     - +17.3
+     - +2.5 (FF, signoff, every mode)
+     - 0
+     - router 0 markers; SIGNOFF PASS nyons_fvu_eco1, 29 checks (lock passed in a run of its own); check-clocks and check-channels fail (pending)
+     - 21,032 (signoff)
+     - r33_eco1.rst, r33_excerpts.txt
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 
