@@ -8,7 +8,7 @@ feathered seams, one 30-bit pixel per cycle of the 1.0625 GHz core clock. It is 
 block with 19 SRAM macros, memory BIST and full scan, configured over AXI4-Lite at half the core
 clock.
 
-![Routed block, run r29](runs/r29_routed.png)
+![Routed block, run r33 with ECO 1](runs/r33_routed.png)
 
 The specification is in `doc/`: the plan (function, pipeline, memories, clocks, floorplan),
 the interface note (ports, registers, frame timing, reset, ordering rules) and the design
@@ -17,125 +17,119 @@ receives the block.
 
 ## Status
 
-`signoff` signs the block off on run r29 (runs/r29_clean_build_signoff.rst): its record run,
-made from a checkout of 2ad7e82, ends SIGNOFF PASS with 29 checks passing and 5 that have
-nothing to judge, and runs/signoff.csv holds its figures. r29 is a clean build. A clean clone
-of e000f31 was built in an empty folder as r25 (runs/r25_clean_build.rst), and that folder was
-then pulled forward, each stage running again only where its inputs changed by content. The
-stages through detailed routing are r25's. The ECO ran again at 1efcbdf (r28,
-runs/r28_eco_rerun.rst), and the post-route hold pass and the final stage at d9ffb15. A fresh
-clone of 2ad7e82 in an empty folder (r30, runs/r30_clean_clone_global_route.rst) rebuilt
-every stage through the tree byte for byte and the rest to the same design: its final DEF
-and netlist equal r29's byte for byte, and its extraction and GDS equal r29's but for the
-header and the time stamps.
-Run r31 (runs/r31_fresh_clone_signoff.rst) is one `make signoff NUM_CORES=8 ROUTE_CORES=14
-SIGNOFF_JOBS=8` of a fresh clone of 11bd07d in an empty folder: it built every stage in
-2 h 44 min, each database equal to r29's byte for byte, and its sign-off ends SIGNOFF PASS
-with 30 checks, the record check finding all 20 figures within 2% of runs/signoff.csv.
+`signoff` signs off the block with ECO 1 on run r33 (runs/r33_eco1.rst). Its record run,
+`make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` of a
+checkout of 34b27c2, ends SIGNOFF PASS nyons_fvu_eco1 with 29 checks passing and 5 that have
+nothing to judge (lock among them, since the clone had no locked limits beside it; a lock run
+of its own then passed), and runs/signoff.csv holds its figures. r33 is a fresh clone of
+026f43e built in an empty folder on a new build machine through the GDS, every report kept
+from r29 equal to r29's, and then pulled forward to 34b27c2, where ECO 1 ran on its routed
+database. The ECO copies the fan-in cone of `active_end` from the patched RTL's synthesis,
+removes the old cone's 32 cells and routes 292 nets again with no violation; sign-off's
+frozen check finds no other change to ports, pins, outline, clock tree or placement.
 
-r29 closes r28's one failed check. r28's drc marker was a V1 of `clk_tile_92` 20.6 nm corner
-to corner from a cut of the clock gate `clk_icg_25_5`, made by the ECO's last route. The hold
-pass of d9ffb15 moves such a cell one site and routes its nets again. In r29 it moved that
-gate alone, and check-v1 finds no V1 pair under 23 nm over the die.
+The frozen design without the ECO is r29's (`signoff/nyons_fvu.toml`): its record run of
+2ad7e82 and the release run of 1a2d9ea (release 1.1) end SIGNOFF PASS, a fresh clone rebuilt
+its final DEF and netlist byte for byte (r30, runs/r30_clean_clone_global_route.rst), and
+one `make signoff` of a fresh clone of 11bd07d rebuilt every database equal to r29's and
+signed it off (r31, runs/r31_fresh_clone_signoff.rst). r33's rebuild of 026f43e gives r29's
+reports and routed timing figure for figure.
 
 Two clock targets of the requirements are still missed, and the project's own checks judge
 them, not `signoff`: clock insertion and skew (check-clocks) and DR-11's macro clock lead.
 Each had three tree designs, and each stands in `signoff/pending` with its best figure and
 cause. The macro channels also still hold 571 hold cells, which goes against the plan. The
-project's check-channels (from a9ffb53) fails on them, and after three attempts (r22, r26 and
-r27, r32) the miss stands in `signoff/pending` with its figure and causes.
+project's check-channels fails on them, and after three attempts (r22, r26 and r27, r32) the
+miss stands in `signoff/pending` with its figure and causes. ECO 1 changes none of the three.
 
-Release 1.1 is r29, from commit 1a2d9ea, whose release run also ends SIGNOFF PASS (see
-Release). Release 1.0 is commit 0cb10d7, built as run r20 from a clean checkout
-(runs/release_1.0.rst). r24, the first run signed off, is r20's detailed route taken through
-later ECO passes and was never rebuilt.
-The RTL is complete at full size and frozen (see RTL freeze).
+Release 1.1 is r29, from commit 1a2d9ea (see Release). Release 1.0 is commit 0cb10d7, built
+as run r20 from a clean checkout (runs/release_1.0.rst).
+The RTL is complete at full size and frozen, and ECO 1 is its one change (see RTL freeze).
 
 Closed:
 
 - RTL of every unit at full size, DIRECTIONS 4, all 19 macros with the plan's instance names.
 - Self-checking testbench with a bit-exact reference model: twelve runs, every output cycle
-  compared, DR-1 to DR-9 and R2-1 to R2-5 covered (see the design review table).
-- Sign-off on r29 (record run, SIGNOFF PASS): lock, size, structure, design, equiv, bench,
-  coverage, gatesim (24 of 24), rtl, mutants, crossings, drc, macros, placement, power, lvs,
-  grid, ir, parasitics, electrical, slack (54 of 54), corners, exceptions, constrained, clocks,
-  sdc, routing, goals and faults (8 of 8) pass. antenna is N/A because the kit's technology
-  LEF has no antenna rules. rebuilt and frozen are N/A because nothing is listed, levels
-  because there is no hardened block, and record because the run writes the figures to
-  runs/signoff.csv. r24's record run (a673a81) passed the same checks.
-- One `make signoff` from a clean checkout (r31, a fresh clone of 11bd07d in an empty folder,
-  4 h 42 min): SIGNOFF PASS with 30 checks (record 20 of 20), every database equal to r29's
-  byte for byte; the project's checks as on r29 (check-clocks fails, pending).
-- Hold (signoff, r29): +4.4 ps at SS, +6.3 ps at TT and +2.5 ps at FF in func and bist
-  (`u_half_buffer.g_macro[2].word_y[158]/SI` at FF, a scan input), shift +3.5 / +5.4 /
-  +2.5 ps. Output hold is met in every mode (shift at FF: +4.8 ps at `s_axi_rdata[24]`). r25
-  missed by 2.1 ps at two channel scan inputs, which the hold pass now serves by swapping
-  their launching flip-flops to RVT in place (r28).
-- Setup in func and bist at SS (signoff, r29): +17.3 ps in both modes
-  (`u_half_buffer.window[332]` to `upscaler_half.gradient_x[3][8]`); +146.6 ps at TT and
-  +200.6 ps at FF; shift +516.1 ps. The ECO's clock pass swaps cells of near-critical paths to
+  compared, DR-1 to DR-9 and R2-1 to R2-5 covered (see the design review table). With ECO 1's
+  testbench change the table run also drives TABLE_WINDOW 0 after a one-line frame and the
+  reverse, and fails on the frozen RTL.
+- Sign-off of ECO 1 on r33 (record run, SIGNOFF PASS nyons_fvu_eco1): size, structure,
+  design, equiv, bench (15 of 15), coverage, frozen, gatesim (24 of 24), rtl, mutants,
+  crossings, drc, macros, placement, power, lvs, grid, ir, parasitics, electrical, slack (54 of
+  54), corners, exceptions, constrained, clocks, sdc, routing, goals (7 of 7) and faults (9 of
+  9) pass, and lock in a run of its own. antenna is N/A because the kit's technology LEF has
+  no antenna rules, rebuilt because nothing is listed, levels because there is no hardened
+  block, and record because the run writes the figures to runs/signoff.csv.
+- Equivalence with `test_mode` compared: ECO 1's configuration holds only `scan_en` at 0, so
+  equiv and rtl compare the synchronized resets' and clock gates' `test_mode` terms too
+  (22,648 of 22,648 registers' next states, clocks and resets equal to the ECO's synthesized
+  netlist; 24,168 next states and 22,991 clocks and resets equal to the patched RTL).
+- ECO 1's targets (signoff goals and frozen): 32 cells removed (at most 32), none moved or
+  resized, no change to ports, pins, pin order, outline, clock tree or other placement.
+- Hold (signoff, r33 with ECO 1): +6.1 ps at SS, +6.2 ps at TT and +2.5 ps at FF in func and
+  bist (`u_half_buffer.g_macro[2].word_y[158]/SI` at FF, a scan input), shift +3.5 / +5.5 /
+  +2.5 ps. Output hold is met in every mode (shift at FF: +5.1 ps at `s_axi_rdata[24]`).
+- Setup in func and bist at SS (signoff, r33 with ECO 1): +17.3 ps in both modes
+  (`u_half_buffer.window[332]` to `upscaler_half.gradient_x[3][8]`); +146.2 ps at TT and
+  +200.3 ps at FF; shift +516.1 ps. The ECO's clock pass swaps cells of near-critical paths to
   SLVT by odb on the routed parasitics, because repair_timing's own swaps had timed their
   nets on global-route estimates, about 27 ps short of the routed figure
   (runs/r21_eco_clock_pass.rst).
-- Electrical (signoff, r29): no pin over 320 ps in any mode or corner, worst 315.0 ps at SS.
-  r25 had 107 clock-gate test enables over the limit, because the ECO's SS pass, after
-  RSZ-0074 stopped it, repaired in a session whose timing had lost the extraction; from
-  1efcbdf such a pass runs again in a new session (runs/r28_eco_rerun.rst).
-- Clocks (signoff, r29): port skew 38.2 ps at worst (FF; 36.8 ps at SS, 37.6 ps at TT)
-  against 47.05 ps, and clock slew at TT 49.8 ps at worst, no register clock pin over 60 ps
-  (r20: 103.8 ps at 155 pins). The ECO's clock pass splits the leaves over the slew target
-  and gives the late port registers leaves on earlier tile nets.
-- DRC (signoff, r29): no marker in the windows that the deck drew. The project's check of V1
-  corner spacing over the whole die (`make check-v1`, flow/check_v1.py) finds no pair closer
-  than 23 nm among the 418,588 routed V1 cuts of r29's final DEF (r28: one, the deck's
-  marker).
-- The project's checks on r29's final views (the targets of `make own-checks`, run after the
-  record run): scan shift through all 24 chains (943 to 944 flip-flops, 1,144 bits each),
-  four-state reset run, 3,360 of 3,360 read-data pins straight to their capture registers
-  (DR-12), SLVT 12.62% of 134,122 cells, outline, pins, keep-outs and chains as planned
-  (utilization 59.9%), and no V1 pair closer than 23 nm over the die (check-v1): all pass;
-  check-clocks fails (below). check-channels, added after the record run and run by hand on
-  r29's final database (`make check-channels CHANNELS_INPUT=<odb>`), fails too (below).
-- axi_clk insertion within 420 ps at SS (check-clocks): 280.3 ps at SS (r29).
+- Electrical (signoff, r33 with ECO 1): no pin over 320 ps in any mode or corner, worst
+  315.0 ps at SS.
+- Clocks (signoff, r33 with ECO 1): port skew 38.2 ps at worst (FF; 36.9 ps at SS, 37.6 ps
+  at TT) against 47.05 ps, and clock slew at TT 49.8 ps at worst, no register clock pin over
+  60 ps. The ECO's clock pass splits the leaves over the slew target and gives the late port
+  registers leaves on earlier tile nets.
+- DRC (signoff, r33 with ECO 1): no marker in the windows that the deck drew. The project's
+  check of V1 corner spacing over the whole die (`make check-v1`, flow/check_v1.py) finds no
+  pair closer than 23 nm among the 419,050 routed V1 cuts of the final DEF.
+- The project's checks on ECO 1's final views (the targets of `make own-checks`, run by
+  `make signoff` after the record run): scan shift through all 24 chains (943 to 944
+  flip-flops, 1,144 bits each), four-state reset run, 3,360 of 3,360 read-data pins straight
+  to their capture registers (DR-12), SLVT 12.74% of 134,288 cells, outline, pins, keep-outs
+  and chains as planned (utilization 59.9%), and no V1 pair closer than 23 nm over the die
+  (check-v1): all pass. check-clocks and check-channels fail (below).
+- axi_clk insertion within 420 ps at SS (check-clocks): 280.4 ps at SS (r33 with ECO 1).
 - Worst functional path into a macro input, func at SS: +227.4 ps, from
   `u_quarter_buffer.mem_wdata[111]` through the BIST multiplexer to `wd_in[111]` of
   `quarter_line[7]` (a probe with the routed view's commands on r29's final database and
-  extraction). Hold at the macro inputs: +69.1 ps at SS and +5.8 ps at FF, same probe.
-- Global route with no overflow, detailed route with no marker, every ECO route and the hold
-  pass's route with no marker, each in one attempt (r25's routes, runs/r25_clean_build.rst;
-  r28's ECO; r29's hold pass). Nets that stop a route with DRT-1231 are rerouted from the
-  first attempt and carried to the later routes.
+  extraction; not repeated on ECO 1). Hold at the macro inputs: +69.1 ps at SS and +5.8 ps at
+  FF, same probe.
+- Global route with no overflow, detailed route with no marker, every ECO route, the hold
+  pass's route and ECO 1's route with no marker, each in one attempt (r33). Nets that stop a
+  route with DRT-1231 are rerouted from the first attempt and carried to the later routes.
 - Global-route convergence: the spine and ribs' double width kept r13's global route from
   converging; at single width the same database converges in 12 iterations
   (runs/r16_single_width_clock.rst).
-- Hand-off of r29 (`make -j2 handoff` of f4f3d91 on its final views,
-  runs/r29_handoff_corners.rst): GDS, LEF abstract, Liberty at SS, TT and FF for func and
-  bist, netlists, SPEF, standalone SDC for each mode and corner, pin table and chain files,
-  each read back in its tool. Each of the nine SDC files gives sign-off's worst slacks in its
-  mode at its corner (func and bist +17.3 / +4.4 ps at SS, +146.6 / +6.3 at TT, +200.6 / +2.5
-  at FF; shift +516.1 / +3.5, +614.4 / +5.4, +667.5 / +2.5), and names sign-off's reference
-  register there. The timing sessions read run-time copies of the kit's SEQ Liberty without
-  the ICG arcs' `when` condition, as sign-off does, so the gated registers are clocked in
-  shift. The models equal release 1.1's. The integration note, the test note and the pin table
-  give r29's figures.
+- Hand-off of ECO 1 (`make -j4 handoff` on r33 with ECO 1's final views, runs/r33_eco1.rst):
+  GDS, LEF abstract, Liberty at SS, TT and FF for func and bist, netlists, SPEF, standalone
+  SDC for each mode and corner, pin table and chain files, each read back in its tool. Each
+  of the nine SDC files gives sign-off's worst slacks in its mode at its corner (func and
+  bist +17.3 / +6.1 ps at SS, +146.2 / +6.2 at TT, +200.3 / +2.5 at FF; shift +516.1 / +3.5,
+  +614.5 / +5.5, +667.5 / +2.5). The timing sessions read run-time copies of the kit's SEQ
+  Liberty without the ICG arcs' `when` condition, as sign-off does, so the gated registers
+  are clocked in shift. The six models agree with the block's own port figures within 2 ps.
 - Three clock-tree designs, each with its budget and measured result: r12's trunk and H-tree
-  (runs/r12), the spine of r13 to r29 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
+  (runs/r12), the spine of r13 to r33 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
   wire-balanced trunk and H-tree (runs/r17_balanced_tree.rst, tree stage only). None reaches
-  350 ps; the spine is kept.
+  350 ps, and the spine is kept.
 - Size: the requirements' estimate of 50,000 cells is corrected by trial synthesis to about
   112,000 (limit 224,000).
-- Mutants: 29 of 30 and 17 of 20. The four survivors (22, 96, 102, 107) change no port in any
-  cycle, as the design review argues for each (section Mutant survivors), so no test can catch
-  them.
+- Mutants (ECO 1's copies): 28 of 30 and 17 of 20. The five survivors (17, 22, 96, 102, 107)
+  change no port in any cycle of func or bist, as the design review argues for each (section
+  Mutant survivors), so no bench run can catch them. Survivor 17 acts only with `test_mode`
+  high, where the scan shift check shifts through the gate's registers on the final netlist;
+  that check was not run with the mutant planted.
 
 Open (the misses of the project's own checks stand in `signoff/pending` with their figures and
 causes):
 
 - Hold cells in the macro channels (check-channels): the plan keeps hold cells out of the
   channels, but the hold repairs of the tree stage and of global routing place them without
-  the channels blocked. check-channels on r29's final database counts 571 of its 5,827 hold
-  cells in channels (all from r25's tree and global-route repairs; the ECO's hold cells stay
-  out, and the post-route hold pass swaps cells in place). 470 lead to scan inputs, 10 to a
+  the channels blocked. check-channels on ECO 1's final database (r33) counts 571 of its 5,827
+  hold cells in channels, as on r29 (all from the tree and global-route repairs; the ECO
+  stage's hold cells stay out, and the post-route hold pass swaps cells in place). 470 lead to scan inputs, 10 to a
   scan input and a logic input, 82 to logic inputs and 9 to macro address inputs; on r25's
   global-route database every one of them is driven from a flip-flop in its own channel, so
   moving a cell towards its driver cannot take it out. Three attempts, each with its record:
@@ -158,22 +152,23 @@ causes):
     eight routing threads (not main's fourteen) through the ECO left 10 channel endpoints
     with their driver in a channel (r29: 41), but at -9.81 ps of hold at FF, beyond the
     post-route hold pass's reach.
-  Both scan orders stay off by default, so main's flow builds r29's design. What remains is
+  Both scan orders stay off by default, so main's flow builds r29's design and ECO 1 on it. What remains is
   the half block's macro clock lead (DR-11, pending), which the address holds need, and the
   global router's choice of layers for the tree's nets.
-- Clock insertion and skew (check-clocks on r29's final extraction): clk latest 425.5 ps at
-  SS against 350, skew 255.3 ps at SS and 207.0 ps at FF against 80, in func and bist, and
-  scan_clk the same in shift (r24: 440.3 ps, 269.5 and 222.0 ps); axi_clk 280.3 ps at SS,
-  within 420. In the flow's global
+- Clock insertion and skew (check-clocks on ECO 1's final extraction, r33, as on r29): clk
+  latest 425.5 ps at SS against 350, skew 255.3 ps at SS and 207.0 ps at FF against 80, in
+  func and bist, and scan_clk the same in shift (r24: 440.3 ps, 269.5 and 222.0 ps); axi_clk
+  280.4 ps at SS, within 420. In the flow's global
   route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
   macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
   `clk_rib_38` and `clk_rib_39` keep 41 to 46 um on M4 and M5; routed alone, the spine net stays
   on M6 and M7 (runs/release_1.0.rst).
-- DR-11: 8 of 19 macros are 15 ps ahead of their launching registers at FF in r29 (the
-  flow's final clock report); the half block's eight macros are 6.9 to 108.9 ps behind, and
+- DR-11: 8 of 19 macros are 15 ps ahead of their launching registers at FF in r33 with
+  ECO 1, as in r29 (the flow's final clock report); the half block's eight macros are 6.9 to 108.9 ps behind, and
   quarter_line[4] to [6] 10.6 to 14.4 ps ahead (r24: 9 of 19).
-- The ECO touches about 1,290 nets in r28 and r29 (89 in its clock pass, 12 in its SS pass, 1,137 in
-  its FF pass, 50 in its shift pass), and r29's hold pass 47 more. That is more than the tens
+- The ECO stage touches about 1,290 nets in r28, r29 and r33 (89 in its clock pass, 12 in its
+  SS pass, 1,137 in its FF pass, 50 in its shift pass), the hold pass 47 more, and ECO 1
+  292. That is more than the tens
   to hundreds that an ECO should touch. Of the stage's stop-checks, the ones listed in
   runs/eco_check_faults.rst were seen to fail on planted or real inputs. These have not been,
   because their inputs cannot be planted without editing the scripts or the kit:
@@ -185,7 +180,7 @@ causes):
   - the hold pass's stops on no channel, on unequal widths, on a missing master (the RVT
     variant of a flip-flop among them), on a wider cell in a channel and on global-route
     overflow.
-- Hold at FF is met by +2.5 ps (signoff and the routed view, r29). The post-route hold pass brings every
+- Hold at FF is met by +2.5 ps (signoff and the routed view, r33 with ECO 1). The post-route hold pass brings every
   endpoint within 2 ps of a miss to 5 ps or more, by swapping its hold buffer for a delay cell
   or, where the path has none, its launching flip-flop to RVT; endpoints between 2 and 5 ps
   are left as they are. Any later change to the route must be timed again at FF.
@@ -204,20 +199,35 @@ causes):
 - Release 1.1's hand-off has one standalone SDC a mode, written at SS: read at TT and FF its
   func file gives hold -4.0 and -10.1 ps at `u_quarter_buffer.u_stream.beat_data[3]/SI`, and
   its shift file -6.5 ps at SS, with the kit's SEQ Liberty leaving the gated registers
-  unclocked in shift. Main's hand-off (f4f3d91) replaces them with a file for each mode and
-  corner (see Closed); release 1.1 itself is not renewed. A SoC that times shift in OpenSTA
-  with the kit's SEQ files as shipped leaves the 9,905 gated registers untimed; the
-  integration note says how to read them.
+  unclocked in shift. Main's hand-off writes a file for each mode and corner (see Closed);
+  release 1.1 itself is not renewed. A SoC that times shift in OpenSTA with the kit's SEQ
+  files as shipped leaves the 9,905 gated registers untimed; the integration note says how to
+  read them.
 - The flow's sessions in shift mode (the ECO's shift pass and the shift sessions of `make
   timing-view`) read the kit's SEQ Liberty as shipped, so the 9,905 registers behind clock
   gates have no clock there, as the hand-off's trace showed (runs/r29_handoff_corners.rst),
   and the shift pass repairs hold only at the other registers. The flow's own mode, which
   holds `test_mode` at 0 and leaves `scan_en` free, clocks them, and sign-off times all of
-  them in shift (hold +3.5 ps at SS, +2.5 ps at FF, r29). Reading the copies in the ECO would
+  them in shift (hold +3.5 ps at SS, +2.5 ps at FF, r33 with ECO 1). Reading the copies in the ECO would
   change its stage's key; it is not done.
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
   is most crowded.
+- ECO 1's edit report (`reports/eco1.txt`) says that every input of the copied cone goes
+  through a cell of its own. That holds for its 83 register outputs; its one port input,
+  `test_mode`, is read straight from the port's net.
+- Between a frame's start and the inset's arm at the line-0 probe, the inset buffer judges the
+  previous frame's remaining lines against the new frame's last inset row, while its fill row
+  is still the previous frame's. By reasoning on the RTL, not by simulation: a remaining line
+  above the previous frame's last row and up to the new one is then neither dropped nor
+  written, so the inset stream waits until the arm makes the line stale, and one or two such
+  lines can be written and then discarded at the arm. The previous frame's tail (up to 383
+  inset lines, about 74,000 cycles) is then dropped after the probe instead of before it. Within
+  the vertical-blank budget of the interface note (Frame timing) the half layer needs more
+  time after the probe than this, so by this reasoning no pixel or underrun bit changes. No
+  bench run drives the case. ECO 1's patch comment says that the frame constants other than `active_end` first act
+  from cycle 1, the inset's rows from its arm; the inset's last row also acts before its arm
+  in this way.
 - The bench cannot see whether core edge 1 clocks the AXI domain at power-up, so a fault that
   delays the AXI port enable by one AXI cycle goes unjudged at power-up from starts where it
   does; later resets catch it.
@@ -247,43 +257,43 @@ design's routed database and a sign-off configuration of its own at the same lim
 
 ## Targets and results
 
-Figures from RTL commit 5bad727. Routed figures are from run r29 (r25's clean build with the
-ECO of 1efcbdf and the post-route hold pass of d9ffb15; record run of commit 2ad7e82, SIGNOFF
-PASS), by `signoff` on its final views (the record run) and by `make own-checks`, unless the
-row names another source. r31, one `make signoff` of a fresh clone of 11bd07d, built the
-same views byte for byte and its sign-off gave the same figures (record 20 of 20). Timing is
-at SS, TT and FF with 5% OCV and 28 ps setup uncertainty, on extracted parasitics and the
-macros' typical-only views.
+Figures from RTL commit 5bad727 with ECO 1. Routed figures are from run r33 with ECO 1 (the
+record run of 34b27c2, SIGNOFF PASS nyons_fvu_eco1), by `signoff` on its final views and by
+`make own-checks`, unless the row names another source. The frozen design without the ECO
+(r29, r31) gave the same figures within 1.7 ps (runs/r33_eco1.rst). Timing is at SS, TT and
+FF with 5% OCV and 28 ps setup uncertainty, on extracted parasitics and the macros'
+typical-only views.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, func | 941 ps | met, WNS +17.3 ps at SS (signoff, routed) | r29 |
-| core clock, bist | 941 ps | met, WNS +17.3 ps at SS (signoff, routed) | r29 |
-| scan shift | 10 ns | setup met, +516.1 ps at SS (signoff, routed); hold: see hold | r29 |
-| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r29 |
-| hold | 10 ps uncertainty, every corner | +4.4 ps at SS, +6.3 ps at TT, +2.5 ps at FF in func and bist; shift +3.5 / +5.4 / +2.5 ps; output hold met in every mode (shift at FF: +4.8 ps) (signoff, routed) | r29 |
-| worst functional path into a macro input | met with the BIST multiplexers in place | +227.4 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +69.1 ps at SS, +5.8 ps at FF | probe with the routed view's commands, r29 |
-| port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 38.2 ps at FF against 47.05 ps, 0 of 461 port registers over | r29 |
+| core clock, func | 941 ps | met, WNS +17.3 ps at SS (signoff, routed) | r33 with ECO 1 |
+| core clock, bist | 941 ps | met, WNS +17.3 ps at SS (signoff, routed) | r33 with ECO 1 |
+| scan shift | 10 ns | setup met, +516.1 ps at SS (signoff, routed); hold: see hold | r33 with ECO 1 |
+| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r33 with ECO 1 |
+| hold | 10 ps uncertainty, every corner | +6.1 ps at SS, +6.2 ps at TT, +2.5 ps at FF in func and bist; shift +3.5 / +5.5 / +2.5 ps; output hold met in every mode (shift at FF: +5.1 ps) (signoff, routed) | r33 with ECO 1 |
+| worst functional path into a macro input | met with the BIST multiplexers in place | +227.4 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +69.1 ps at SS, +5.8 ps at FF | probe with the routed view's commands, r29 (not repeated on ECO 1) |
+| port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 38.2 ps at FF against 47.05 ps, 0 of 461 port registers over | r33 with ECO 1 |
 | line time | <= 2,900 cycles | 2,896 | bench, workload run |
 | pixel latency | <= 28 cycles | 26 | bench, workload run |
 | BIST | < 12,000 cycles, pass/fail per macro | 2,568, all 19 pass, every injected fault found | bench, bist run |
-| SLVT share | <= 28% of cells | 12.62% (16,920 of 134,122) on the final netlist | check-vt, r29 |
+| SLVT share | <= 28% of cells | 12.74% (17,106 of 134,288) on the final netlist | check-vt, r33 with ECO 1 |
 | starting utilization | 54%, 1.6:1 | 54.0%, 393.984 x 246.24 um | r06 synthesis and floorplan |
-| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan and signoff figures, r29 |
-| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r29 |
-| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r29 |
-| clock insertion | <= 350 ps (420 ps axi_clk) | 425.5 ps (280.3 ps) at SS, routed | check-clocks, r29 |
-| clock skew | <= 80 ps, SRAM pins counted | 255.3 ps at SS, 207.0 ps at FF, routed | check-clocks, r29 |
-| clock slew | <= 60 ps at TT | 49.8 ps, none of 22,648 clock pins over | signoff clocks, r29 |
-| hold cells in macro channels | none (the plan, Floorplan) | 571 of 5,827 | check-channels on the final database, r29 |
-| macro clock offset (DR-11) | >= 15 ps ahead at FF | 8 of 19 meet it; the half block's macros 6.9 to 108.9 ps behind | the flow's final clock report, r29 |
-| data slew | <= 320 ps | none over, worst 315.0 ps at SS | signoff electrical, r29 |
-| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass; no V1 pair under 23 nm over the whole die (check-v1) | r29 |
-| static IR drop | <= 3% per rail | 0.91% on VDD and on VSS (static, ideal supplies on the M9 pins) | signoff ir, r29 |
-| power | | 129.0 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.4 mW, leakage 2.9 mW) | signoff power, r29 |
-| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,619 at DIRECTIONS 4 (closed) | signoff size, r29 |
-| coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage, r29 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; survivors 22, 96, 102 and 107 change no port (design review) | signoff mutants, r29 |
+| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan, r33 with ECO 1 |
+| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r33 with ECO 1 |
+| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r33 with ECO 1 |
+| clock insertion | <= 350 ps (420 ps axi_clk) | 425.5 ps (280.4 ps) at SS, routed | check-clocks, r33 with ECO 1 |
+| clock skew | <= 80 ps, SRAM pins counted | 255.3 ps at SS, 207.0 ps at FF, routed | check-clocks, r33 with ECO 1 |
+| clock slew | <= 60 ps at TT | 49.8 ps, none of 22,648 clock pins over | signoff clocks, r33 with ECO 1 |
+| hold cells in macro channels | none (the plan, Floorplan) | 571 of 5,827 | check-channels on the final database, r33 with ECO 1 |
+| macro clock offset (DR-11) | >= 15 ps ahead at FF | 8 of 19 meet it; the half block's macros 6.9 to 108.9 ps behind | the flow's final clock report, r33 with ECO 1 |
+| data slew | <= 320 ps | none over, worst 315.0 ps at SS | signoff electrical, r33 with ECO 1 |
+| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass; no V1 pair under 23 nm over the whole die (check-v1) | r33 with ECO 1 |
+| static IR drop | <= 3% per rail | 0.91% on VDD and on VSS (static, ideal supplies on the M9 pins) | signoff ir, r33 with ECO 1 |
+| power | | 129.0 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.4 mW, leakage 2.9 mW) | signoff power, r33 with ECO 1 |
+| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,809 at DIRECTIONS 4 (ECO 1's synthesis; 111,619 frozen) | signoff size, r33 with ECO 1 |
+| coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage, r33 with ECO 1 |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20; survivors 17, 22, 96, 102 and 107 change no port in func or bist (design review) | signoff mutants, r33 with ECO 1 |
+| ECO 1 | at most 32 cells removed, none moved or resized | 32 removed, 0 moved, 0 resized; ports, pins, outline and clock tree unchanged | signoff goals and frozen, r33 with ECO 1 |
 
 ## Test command
 
@@ -321,7 +331,9 @@ routed parasitics, and where a path has no such buffer its launching flip-flop s
 RVT in place, and a cell whose own V1 cuts lie under 23 nm from a routed V1 of its nets
 moved one site, then routed again) and extraction to the GDS. `make signoff` rebuilds
 everything and runs every check of `signoff` and the project's own checks on the final views
-(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r30; r20 rebuilt r16's detailed route byte
+through ECO 1 (`make eco1`: the patched copies' synthesis, `eco/eco1/cone.py` and
+`eco/eco1/eco.tcl` on the hold pass's routed database, the ECO's route and its final stage)
+(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r33; r20 rebuilt r16's detailed route byte
 for byte from a clean checkout, but in r24's session a clean rebuild's placed database had two
 repeaters mirrored against r24's; from 24abd47 the place stage leaves out the step that
 mirrored them, and r25's clean placement equals the three others made since, byte for byte;
@@ -345,8 +357,8 @@ Each of the project's own checks has a `[[fault]]` entry in `signoff/nyons_fvu.t
 `signoff/nyons_fvu_eco1.toml`, which plants a bad input in a copy of the project and its build
 and names the message the check must fail with. `signoff run signoff/nyons_fvu_eco1.toml
 --only faults -j 3` runs the nine entries on
-the build's synthesized netlist and placed database in about 7 minutes (360 s on r29's build
-at fdc3d92, 9 of 9; 490 s for eight in r24's record run), most of it in the two scan shift
+the build's synthesized netlist and placed database in about 7 minutes (414 s in r33's record
+run, 9 of 9), most of it in the two scan shift
 simulations, and they are left out of `make ci`. Because check-clocks misses its limits on
 the routed block, its fault is planted in a small stand-in clock tree
 (`tests/faults/clock_tree.v`) that meets them; check-v1's is planted in a stand-in DEF of one
