@@ -7,16 +7,21 @@ divides its own AXI clock, and it is configured over AXI4-Lite. Ports, registers
 rules are in the Nyons-FVU interface note, the scan and BIST procedures in the Nyons-FVU test
 note and every pin's place in the Nyons-FVU pins table.
 
-The views and figures below come from run r29, which is release 1.1. It is the build
-of a clean checkout of e000f31 in an empty build folder, in which the ECO stage was later run
-again with 1efcbdf and d719865, followed by the post-route hold pass of d9ffb15 and the final
-stage. r29 is signed off. Its sign-off record run ends ``SIGNOFF PASS`` with 29 checks
-passed and frozen, antenna, rebuilt, levels and record not applicable. The clock tree still
-misses the plan's limits. The project's check-clocks measures the latest ``clk`` sink at
-425.5 ps at SS against 350 ps, and a skew of 255.3 ps at SS and 207.0 ps at FF against 80 ps,
-while ``axi_clk`` ends at 280.3 ps, within its 420 ps. The clock checks of sign-off pass, with
-clock slew at TT of up to 49.8 ps against 60 ps and port skew of up to 38.2 ps against
-47.05 ps.
+The views and figures below come from run r33 with ECO 1. Run r33 is a
+fresh clone of commit 026f43e, built in an empty folder on a new build machine through to the
+GDS, and its reports equal r29's wherever r29 kept them. ECO 1 (commit 34b27c2) was then made
+on r33's routed database. It makes ``active_end`` take the new frame's V_ACTIVE - 1 at the
+frame's start edge. The register's fan-in cone is copied in (115 cells and 83 input buffers)
+and the old cone removed (32 cells), and the clock tree, ports, pins and placement are
+otherwise unchanged. The sign-off record run of ECO 1 ends ``SIGNOFF PASS`` with 29 checks
+passed, and antenna, rebuilt, levels and record not applicable. The lock check, which the
+record run could not judge, passed in a run of its own.
+
+The clock tree misses the plan's limits. The project's check-clocks measures the latest
+``clk`` sink at 425.5 ps at SS against 350 ps, and a skew of 255.3 ps at SS and 207.0 ps at FF
+against 80 ps, while ``axi_clk`` ends at 280.4 ps, within its 420 ps. The clock checks of
+sign-off pass, with clock slew at TT of up to 49.8 ps against 60 ps and port skew of up to
+38.2 ps against 47.05 ps.
 
 Delivery
 --------
@@ -79,7 +84,7 @@ parasitics and the SDC's driving cells and derates removed. The mean is taken ov
 The bist sessions give the same figures. The models carry the earliest and the latest as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
-.. list-table:: Insertion delay of clk, ps (run r29, routed, extracted)
+.. list-table:: Insertion delay of clk, ps (run r33 with ECO 1, routed, extracted)
    :header-rows: 1
 
    * - corner
@@ -87,19 +92,19 @@ The bist sessions give the same figures. The models carry the earliest and the l
      - AXI registers: earliest / mean / latest
    * - SS
      - 171.8 / 316.1 / 396.5
-     - 231.4 / 244.7 / 258.2
+     - 231.6 / 244.8 / 258.3
    * - TT
      - 133.8 / 249.9 / 331.8
-     - 177.0 / 188.1 / 199.7
+     - 177.1 / 188.2 / 199.9
    * - FF
      - 113.8 / 215.2 / 299.3
-     - 148.7 / 158.8 / 170.4
+     - 148.9 / 159.0 / 170.5
 
 We recommend balancing against the mean of the core registers. The spread of 225 ps at SS is
-the clock miss that r29 leaves against a skew limit of 80 ps, and the latest arrival is above
-the plan's 350 ps. The earliest sinks are macro clock pins. With OCV the macros arrive from
+the block's clock miss against a skew limit of 80 ps, and the latest arrival is above the
+plan's 350 ps. The earliest sinks are macro clock pins. With OCV the macros arrive from
 170.2 ps at SS, and the flip-flops alone span 262.7 to 425.5 ps (the flow's final clock
-report, run r29).
+report, run r33 with ECO 1).
 
 ``axi_clk`` is made inside the block. A clock gate in ``fvu_clock_divider`` passes every second
 ``clk`` pulse, so ``axi_clk`` (1,882 ps) rises with every second rising edge of ``clk`` and is
@@ -166,9 +171,9 @@ Scan and BIST
 -------------
 
 The 24 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 943 or 944 flip-flops each
-(run r29). Memory BIST runs March C- on all 19 macros at once in about 2,600 core cycles and
-reports one fail bit per macro in ``BIST_RESULT``. Both are described in the Nyons-FVU test
-note, with the chain file and the register sequence.
+(run r33 with ECO 1). Memory BIST runs March C- on all 19 macros at once in about 2,600 core
+cycles and reports one fail bit per macro in ``BIST_RESULT``. Both are described in the
+Nyons-FVU test note, with the chain file and the register sequence.
 
 Power
 -----
@@ -179,7 +184,7 @@ to west) and M9 (running south to north), 1.6 um wide at a pitch of 21.6 um for 
 rails at 0.54 um, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um, and M5 straps over the
 macros, whose own supply pins are M4 stripes.
 
-.. list-table:: Power and static IR drop (run r29, sign-off)
+.. list-table:: Power and static IR drop (run r33 with ECO 1, sign-off)
    :header-rows: 1
 
    * - figure
@@ -243,13 +248,14 @@ without clock uncertainty, so the SoC's own derates and uncertainty apply to the
 constant response bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` and the ignored address bits
 ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have none either. The clock-to-output arcs are
 the latest figure. For hold at the SoC the earliest clock-to-output is listed in the models'
-record (``reports/models.txt``). At FF it is 296.8 ps for the pixel output, 218.9 ps for the
-register port and 281.5 ps for the stream readies (run r29).
+record (``reports/models.txt``). At FF it is 296.8 ps for the pixel output, 219.2 ps for the
+register port and 281.5 ps for the stream readies (run r33 with ECO 1).
 
-The func and bist models agree within 0.1 ps on every arc at every corner on run r29, since
-the BIST select changes no path from or to a port. Both are delivered, and either serves.
+The func and bist models agree within 0.1 ps on every arc at every corner on run r33 with
+ECO 1, since the BIST select changes no path from or to a port. Both are delivered, and either
+serves.
 
-.. list-table:: Worst port figures of the func models, ps (run r29)
+.. list-table:: Worst port figures of the func models, ps (run r33 with ECO 1)
    :header-rows: 1
 
    * - ports
@@ -259,34 +265,34 @@ the BIST select changes no path from or to a port. Both are delivered, and eithe
      - FF
    * - layer streams in
      - setup / hold
-     - 15.7 / 261.5
-     - -0.4 / 202.2
-     - -10.7 / 173.6
+     - 16.3 / 261.5
+     - -0.1 / 202.2
+     - -10.4 / 173.7
    * - layer stream readies
      - clock to output
-     - 581.3
-     - 444.5
-     - 367.7
+     - 581.0
+     - 444.2
+     - 367.4
    * - ``axi_phase``
      - setup / hold
-     - -183.9 / 226.6
-     - -150.1 / 179.9
-     - -131.2 / 157.7
+     - -184.0 / 226.7
+     - -150.2 / 180.0
+     - -131.3 / 157.8
    * - gaze
      - setup / hold
-     - -45.0 / 242.3
-     - -56.3 / 192.8
-     - -61.6 / 166.0
+     - -45.1 / 242.4
+     - -56.4 / 192.9
+     - -61.7 / 166.1
    * - register port in
      - setup / hold
-     - 528.1 / 205.6
-     - 324.6 / 165.0
-     - 212.7 / 143.6
+     - 527.9 / 205.8
+     - 324.5 / 165.1
+     - 212.7 / 143.8
    * - register port out, ``irq``
      - clock to output
-     - 424.1
-     - 309.8
-     - 247.0
+     - 424.3
+     - 309.9
+     - 247.1
    * - pixel output
      - clock to output
      - 610.4
@@ -306,8 +312,8 @@ every output.
 
 The kit has one extraction rule set (``rcx_patterns.rules``, one density model) and no
 corner rules, so the flow's one extraction serves SS, TT and FF, and the three SPEF files are
-the same file. Wire capacitance is 248.9 pF at every corner (run r29, sign-off). A SoC that
-needs RC corners must extract the block again with its own rules.
+the same file. Wire capacitance is 249.0 pF at every corner (run r33 with ECO 1, sign-off).
+A SoC that needs RC corners must extract the block again with its own rules.
 
 The standalone SDC files were written by OpenSTA from the block's SDC, one session for each
 mode and corner on the routed parasitics, and source no other file. The port budgets count
@@ -315,9 +321,10 @@ from the clock pin of one register inside the block, the one nearest the mean cl
 at that corner (``-reference_pin``), so each corner has its own file and the files serve with
 the netlist, not with the models. Read back with the netlist and the corner's parasitics in
 OpenSTA, each gives the worst slacks of the block's SDC in its mode at its corner, and these
-equal sign-off's (run r29, runs/r29_handoff_corners.rst):
+equal sign-off's (run r33 with ECO 1). A file read at another corner than its own can miss
+hold on the input paths.
 
-.. list-table:: Worst slack of the standalone SDC files, setup / hold in ps (run r29)
+.. list-table:: Worst slack of the standalone SDC files, setup / hold in ps (run r33 with ECO 1)
    :header-rows: 1
 
    * - mode
@@ -325,34 +332,28 @@ equal sign-off's (run r29, runs/r29_handoff_corners.rst):
      - TT
      - FF
    * - func
-     - 17.3 / 4.4
-     - 146.6 / 6.3
-     - 200.6 / 2.5
+     - 17.3 / 6.1
+     - 146.2 / 6.2
+     - 200.3 / 2.5
    * - bist
-     - 17.3 / 4.4
-     - 146.6 / 6.3
-     - 200.6 / 2.5
+     - 17.3 / 6.1
+     - 146.2 / 6.2
+     - 200.3 / 2.5
    * - shift
      - 516.1 / 3.5
-     - 614.4 / 5.4
+     - 614.5 / 5.5
      - 667.5 / 2.5
-
-Release 1.1 delivered one file for each mode, written at SS. Read at TT and FF, its func
-file gave hold -4.0 and -10.1 ps on the input path from ``scan_in[22]`` to the SI pin of
-``u_quarter_buffer.u_stream.beat_data[3]``, since its reference register was chosen at SS;
-the files for each corner replace it.
 
 The kit's ICG cells carry the condition ``when : "(ENA) + (!ENA * SE)"`` on their clock arcs.
 With ``test_mode`` held at 1, as in shift, OpenSTA then passes no clock edge through the
-clock gates, so with the kit's SEQ Liberty as shipped the 9,905 registers behind the gates
-are not timed in shift, and the mean arrival that places the budgets is taken over the other
-12,743 registers alone (314.9 ps at SS against 323.8 ps over all 22,648, run r29). Release
-1.1's shift file was written so: it named another reference register than sign-off and read
-back a hold of -6.5 ps at SS. The hand-off now writes and reads every file with copies of the
-kit's SEQ files that lack that condition (40 lines in each file, on the enabled clock arcs,
-the pulse-width checks and the power of the ICG cells), as sign-off times the block; the
-arcs of a closed gate keep theirs. A SoC that times shift in OpenSTA should read the SEQ
-files so too; with the kit's files as shipped the gated registers stay untimed in shift.
+clock gates. With the kit's SEQ Liberty as shipped, the 9,905 registers behind the gates are
+not timed in shift, and the mean arrival that places the budgets is taken over the other
+12,743 registers alone (314.9 ps at SS against 323.8 ps over all 22,648, run r29). The
+hand-off therefore writes and reads every file with copies of the kit's SEQ files that lack
+that condition (40 lines in each file, on the enabled clock arcs, the pulse-width checks and
+the power of the ICG cells), as sign-off times the block. The arcs of a closed gate keep
+theirs. A SoC that times shift in OpenSTA should read the SEQ files in the same way, because
+with the kit's files as shipped the gated registers stay untimed in shift.
 
 Estimates
 ---------
@@ -365,9 +366,9 @@ their own. So these figures are estimates:
 - the clock insertion at the macros' clock pins, whose loads come from the typical view;
 - the macro power and with it the total power and the IR drop.
 
-The block's worst slacks of r29 are not on macro paths. The worst setup at SS lies on a path
+The block's worst slacks are not on macro paths. The worst setup at SS lies on a path
 from the half buffer's window registers into the gradient registers of ``upscaler_half``, and
 at TT and FF on the ``quarter_valid`` input. The worst hold lies on input paths at SS and TT,
 from ``half_data[40]`` into the half buffer's stream register and from ``scan_in[22]`` into
 the quarter buffer's, and at FF on a scan connection inside the half buffer (sign-off, func,
-run r29).
+run r33 with ECO 1).

@@ -330,9 +330,9 @@ buffers of the endpoints within 2 ps of a hold miss at FF swapped for HB delay c
 routed parasitics, and where a path has no such buffer its launching flip-flop swapped to
 RVT in place, and a cell whose own V1 cuts lie under 23 nm from a routed V1 of its nets
 moved one site, then routed again) and extraction to the GDS. `make signoff` rebuilds
-everything and runs every check of `signoff` and the project's own checks on the final views
-through ECO 1 (`make eco1`: the patched copies' synthesis, `eco/eco1/cone.py` and
+everything through ECO 1 (`make eco1`: the patched copies' synthesis, `eco/eco1/cone.py` and
 `eco/eco1/eco.tcl` on the hold pass's routed database, the ECO's route and its final stage)
+and runs every check of `signoff` and the project's own checks on ECO 1's final views
 (`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r33; r20 rebuilt r16's detailed route byte
 for byte from a clean checkout, but in r24's session a clean rebuild's placed database had two
 repeaters mirrored against r24's; from 24abd47 the place stage leaves out the step that
