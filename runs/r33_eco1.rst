@@ -143,6 +143,11 @@ files missing or changed).
   skew 38.2 ps at FF against 47.05 ps, clock slew 49.8 ps at TT), drc, lvs, grid, ir (0.91%
   on VSS), power (129.0 mW), routing, crossings, sdc, constrained and exceptions all pass.
 
+The frozen design's configuration (``signoff/nyons_fvu.toml``) held ``test_mode`` at 0 as
+well. With that hold taken out, ``signoff run signoff/nyons_fvu.toml --only equiv,rtl`` on
+r33's frozen final views passed too (equiv 60 s, rtl 239 s, compared only with ``scan_en`` =
+0), so both configurations now compare the ``test_mode`` logic.
+
 The project's own checks on ECO 1's final views, after the sign-off run: check-scan,
 check-four-state, check-capture, check-vt (SLVT 12.74% of 134,288 cells), the floorplan
 check (59.9%) and check-v1 (419,050 V1 cuts) pass; check-clocks (clk 425.5 ps at SS, skew

@@ -62,6 +62,10 @@ for item in d['checks']['lock']['items']:
     print('lock', item['name'], item['status'], item['text'])
 " $R/nyons_fvu/build/signoff_lock/report.json
 echo
+echo "== the frozen design's configuration with only scan_en held (signoff run signoff/nyons_fvu.toml"
+echo "== --only equiv,rtl -j 3, a clone of 0454538 with that change, on r33's build folder)"
+grep -E '^(PASS|FAIL|N/A) |^SIGNOFF|^ *note: compared' /var/cache/nyons_fvu/base_eq/run.log 2>/dev/null || echo "(not run)"
+echo
 echo "== hand-off of ECO 1 (make -j4 handoff NUM_CORES=8 ROUTE_CORES=14; its log's last lines)"
 tail -n 8 $R/handoff_make.log
 echo "-- start, end, exit status"

@@ -63,7 +63,10 @@ Closed:
 - Equivalence with `test_mode` compared: ECO 1's configuration holds only `scan_en` at 0, so
   equiv and rtl compare the synchronized resets' and clock gates' `test_mode` terms too
   (22,648 of 22,648 registers' next states, clocks and resets equal to the ECO's synthesized
-  netlist; 24,168 next states and 22,991 clocks and resets equal to the patched RTL).
+  netlist; 24,168 next states and 22,991 clocks and resets equal to the patched RTL). The
+  frozen design's configuration holds only `scan_en` too, and its equiv and rtl pass that way
+  on r33's frozen final views (runs/r33_eco1.rst); r29's record and release runs held
+  `test_mode` at 0 as well.
 - ECO 1's targets (signoff goals and frozen): 32 cells removed (at most 32), none moved or
   resized, no change to ports, pins, pin order, outline, clock tree or other placement.
 - Hold (signoff, r33 with ECO 1): +6.1 ps at SS, +6.2 ps at TT and +2.5 ps at FF in func and
