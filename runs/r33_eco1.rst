@@ -154,6 +154,11 @@ check (59.9%) and check-v1 (419,050 V1 cuts) pass; check-clocks (clk 425.5 ps at
 255.3 ps) and check-channels (571 hold cells) fail with r29's figures, since the ECO changes
 neither the tree nor the hold cells. Both stay in ``signoff/pending``.
 
+The probe of the macro inputs (runs/r29_macro_inputs.tcl, func at SS and at FF) on ECO 1's
+final database and extraction gives r29's figures: setup +227.4 ps at SS at ``wd_in[111]`` of
+``quarter_line[7]``, hold +69.1 ps at SS and +5.8 ps at FF (``addr_in[7]`` of
+``half_line[2]``).
+
 Hand-off
 --------
 

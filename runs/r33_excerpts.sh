@@ -66,6 +66,10 @@ echo "== the frozen design's configuration with only scan_en held (signoff run s
 echo "== --only equiv,rtl -j 3, a clone of 0454538 with that change, on r33's build folder)"
 grep -E '^(PASS|FAIL|N/A) |^SIGNOFF|^ *note: compared' /var/cache/nyons_fvu/base_eq/run.log 2>/dev/null || echo "(not run)"
 echo
+echo "== macro inputs (runs/r29_macro_inputs.tcl, func at SS and at FF on ECO 1's final database"
+echo "== and extraction)"
+for c in SS FF; do echo "-- $c"; grep -E "macro input pins|^Startpoint|^Endpoint|slack \(|u_macro/" /var/cache/nyons_fvu/probe/macro_$c.log; done
+echo
 echo "== hand-off of ECO 1 (make -j4 handoff NUM_CORES=8 ROUTE_CORES=14; its log's last lines)"
 tail -n 8 $R/handoff_make.log
 echo "-- start, end, exit status"

@@ -96,9 +96,9 @@ Closed:
 - axi_clk insertion within 420 ps at SS (check-clocks): 280.4 ps at SS (r33 with ECO 1).
 - Worst functional path into a macro input, func at SS: +227.4 ps, from
   `u_quarter_buffer.mem_wdata[111]` through the BIST multiplexer to `wd_in[111]` of
-  `quarter_line[7]` (a probe with the routed view's commands on r29's final database and
-  extraction; not repeated on ECO 1). Hold at the macro inputs: +69.1 ps at SS and +5.8 ps at
-  FF, same probe.
+  `quarter_line[7]` (runs/r29_macro_inputs.tcl, a probe with the routed view's commands, on
+  ECO 1's final database and extraction, as on r29's). Hold at the macro inputs: +69.1 ps at
+  SS and +5.8 ps at FF, same probe.
 - Global route with no overflow, detailed route with no marker, every ECO route, the hold
   pass's route and ECO 1's route with no marker, each in one attempt (r33). Nets that stop a
   route with DRT-1231 are rerouted from the first attempt and carried to the later routes.
@@ -274,7 +274,7 @@ typical-only views.
 | scan shift | 10 ns | setup met, +516.1 ps at SS (signoff, routed); hold: see hold | r33 with ECO 1 |
 | AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r33 with ECO 1 |
 | hold | 10 ps uncertainty, every corner | +6.1 ps at SS, +6.2 ps at TT, +2.5 ps at FF in func and bist; shift +3.5 / +5.5 / +2.5 ps; output hold met in every mode (shift at FF: +5.1 ps) (signoff, routed) | r33 with ECO 1 |
-| worst functional path into a macro input | met with the BIST multiplexers in place | +227.4 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +69.1 ps at SS, +5.8 ps at FF | probe with the routed view's commands, r29 (not repeated on ECO 1) |
+| worst functional path into a macro input | met with the BIST multiplexers in place | +227.4 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +69.1 ps at SS, +5.8 ps at FF | probe with the routed view's commands, r33 with ECO 1 (r29 the same) |
 | port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 38.2 ps at FF against 47.05 ps, 0 of 461 port registers over | r33 with ECO 1 |
 | line time | <= 2,900 cycles | 2,896 | bench, workload run |
 | pixel latency | <= 28 cycles | 26 | bench, workload run |
