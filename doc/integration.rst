@@ -7,7 +7,7 @@ divides its own AXI clock, and it is configured over AXI4-Lite. Ports, registers
 rules are in the Nyons-FVU interface note, the scan and BIST procedures in the Nyons-FVU test
 note and every pin's place in the Nyons-FVU pins table.
 
-The views and figures below come from run r33 with ECO 1. Run r33 is a
+The views and figures below come from run r33 with ECO 1, which is release 1.2. Run r33 is a
 fresh clone of commit 026f43e, built in an empty folder on a new build machine through to the
 GDS, and its reports equal r29's wherever r29 kept them. ECO 1 (commit 34b27c2) was then made
 on r33's routed database. It makes ``active_end`` take the new frame's V_ACTIVE - 1 at the

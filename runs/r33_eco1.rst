@@ -175,5 +175,5 @@ Not done
   were not looked at one by one after routing; the routed view and sign-off have no setup
   miss, and the worst setup at SS is ``upscaler_half.gradient_x[3][8]``, as in the frozen
   design.
-- The record run does not apply the release bars; the release run is recorded in
-  runs/release_1.2.rst.
+- The record run does not apply the release bars. The release run (runs/release_1.2.rst)
+  ends SIGNOFF PASS with 31 checks, lock and record (20 of 20) among them.

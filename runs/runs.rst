@@ -383,9 +383,9 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - +17.3
      - +2.5 (FF, signoff, every mode)
      - 0
-     - router 0 markers; SIGNOFF PASS nyons_fvu_eco1, 29 checks (lock passed in a run of its own); check-clocks and check-channels fail (pending)
+     - router 0 markers; record run SIGNOFF PASS nyons_fvu_eco1, 29 checks (lock passed in a run of its own); release run (release 1.2) SIGNOFF PASS, 31 checks (record 20 of 20); check-clocks and check-channels fail (pending)
      - 21,032 (signoff)
-     - r33_eco1.rst, r33_excerpts.txt
+     - r33_eco1.rst, release_1.2.rst, r33_excerpts.txt, r33_routed.png
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 

@@ -42,8 +42,10 @@ cause. The macro channels also still hold 571 hold cells, which goes against the
 project's check-channels fails on them, and after three attempts (r22, r26 and r27, r32) the
 miss stands in `signoff/pending` with its figure and causes. ECO 1 changes none of the three.
 
-Release 1.1 is r29, from commit 1a2d9ea (see Release). Release 1.0 is commit 0cb10d7, built
-as run r20 from a clean checkout (runs/release_1.0.rst).
+Release 1.2 is r33 with ECO 1, whose release run from a checkout of d941d45 ends SIGNOFF
+PASS nyons_fvu_eco1 with 31 checks, lock and record (20 of 20) among them (see Release).
+Release 1.1 is r29, from commit 1a2d9ea, and release 1.0 is commit 0cb10d7, built as run r20
+from a clean checkout (runs/release_1.0.rst).
 The RTL is complete at full size and frozen, and ECO 1 is its one change (see RTL freeze).
 
 Closed:
@@ -371,33 +373,32 @@ the fault adds a hold cell in a channel of the placed database (`tests/faults/ch
 
 ## Release
 
-Release 1.1 is run r29, from commit 1a2d9ea (runs/release_1.1.rst). It is signed off: the
-record run of 2ad7e82 ends SIGNOFF PASS with 29 checks passing, and the release run
-(`signoff run signoff/nyons_fvu.toml -j 8 --release`, 1 h 38 min, from a checkout of 1a2d9ea
-on the same build folder) ends SIGNOFF PASS with 30, its record check finding all 20 figures
-within 2% of runs/signoff.csv.
+Release 1.2 is run r33 with ECO 1, from commit d941d45 (runs/release_1.2.rst). It is signed
+off: the record run of 34b27c2 ends SIGNOFF PASS nyons_fvu_eco1 with 29 checks passing (lock
+passed in a run of its own), and the release run (`signoff run signoff/nyons_fvu_eco1.toml -j
+12 --release`, 2 h 26 min, from a checkout of d941d45 on the same build folder) ends SIGNOFF
+PASS with 31, its record check finding all 20 figures within 2% of runs/signoff.csv.
 
-- Delivered: the views of `make handoff` on r29 (GDS, LEF abstract, Liberty models of func and
-  bist at SS, TT and FF, the final netlist and the one with physical-only cells, SPEF,
-  standalone SDC of func, bist and shift, pin table and scan chain files), with the
-  integration note, the test note and the pin table in `doc/`.
-- Rebuild: `make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`,
-  `make -j2 handoff NUM_CORES=8 ROUTE_CORES=14` and `signoff run signoff/nyons_fvu.toml
-  --release --out build/signoff_release/nyons_fvu`. The thread counts belong to the stages'
-  keys, so other counts rebuild from synthesis. r29's stages were built in one folder pulled
-  forward from a clean clone of e000f31; a fresh clone rebuilds them to the same final DEF
-  and netlist (r30), and one `make signoff` of a fresh clone of 11bd07d built every database
-  equal to r29's and signed it off (r31).
+- Delivered: the views of `make handoff` on ECO 1's final views (GDS, LEF abstract, Liberty
+  models of func and bist at SS, TT and FF, the final netlist and the one with physical-only
+  cells, SPEF, standalone SDC for each mode and corner, pin table and scan chain files), with
+  the integration note, the test note and the pin table in `doc/`.
+- Rebuild: `make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`,
+  `make -j4 handoff NUM_CORES=8 ROUTE_CORES=14` and `signoff run
+  signoff/nyons_fvu_eco1.toml --release --out build/signoff_release/nyons_fvu_eco1`. The
+  thread counts belong to the stages' keys, so other counts rebuild from synthesis. r33's
+  frozen stages were built from a clean clone of 026f43e in an empty folder, and `make
+  signoff` at 34b27c2 found every one of their inputs unchanged before it ran ECO 1's.
 - Known limitations: the open items above. Timing on macro paths and the power and IR figures
   rest on the macros' typical-only views, so they are estimates. The clock misses the plan's
   insertion and skew limits (check-clocks), so an integrator must balance against the
-  insertion delays of the integration note. Hold at FF is met by 2.5 ps, and the release's
-  standalone SDC files, written at SS, show input hold misses at TT and FF that sign-off does
-  not have; main's hand-off writes a file for each corner (see Open).
+  insertion delays of the integration note. Hold at FF is met by 2.5 ps.
 
-Release 1.0 is commit 0cb10d7, built as run r20 from a clean checkout (runs/release_1.0.rst).
-It was not signed off: its release run ended SIGNOFF FAIL with 26 checks passing and its
-record run with 25.
+Release 1.1 is run r29, from commit 1a2d9ea (runs/release_1.1.rst): the frozen design without
+ECO 1, signed off by its record run (2ad7e82) and its release run, both SIGNOFF PASS, with
+`test_mode` held at 0 in equivalence and one standalone SDC a mode. Release 1.0 is commit
+0cb10d7, built as run r20 from a clean checkout (runs/release_1.0.rst). It was not signed
+off: its release run ended SIGNOFF FAIL with 26 checks passing and its record run with 25.
 
 ## Tools
 
