@@ -314,9 +314,10 @@ checks (`make check-capture check-vt check-four-state`), the V1 check on its sta
 check-channels on its stand-in (`make check-channels-stand-in`: the placed database with one
 hold cell outside the channels) and
 `signoff run --early` on the placed database.
-`.ci/run` installs what it needs and calls it; clean clones of 907f41f, 4f61ccb and 3999dfe,
-whose stages are those of d9ffb15, ran it green with an empty HOME in 21 to 23 minutes each,
-pinned to four cores beside other runs (from 4f61ccb with check-channels' stand-in passing). The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; clean clones of 4d8a2ac and d941d45, with
+ECO 1's copies, ran it green with an empty HOME in 32 minutes each, pinned to four cores
+beside the flow or the release run (earlier clones of 907f41f, 4f61ccb and 3999dfe, before
+ECO 1, in 21 to 23 minutes). The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree (`SCAN_ORDER=1` adds the trial stage that puts the scan
 chains in order by clock net once it is built, flow/scan_order.tcl, and `SCAN_ORDER=channel`
 orders only the runs inside the macro channels, on global-route arrivals; both off by
