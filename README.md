@@ -22,9 +22,9 @@ receives the block.
 checkout of 34b27c2, ends SIGNOFF PASS nyons_fvu_eco1 with 29 checks passing and 5 that have
 nothing to judge (lock among them, since the clone had no locked limits beside it; a lock run
 of its own then passed), and runs/signoff.csv holds its figures. r33 is a fresh clone of
-026f43e built in an empty folder on a new build machine through the GDS, every report kept
-from r29 equal to r29's, and then pulled forward to 34b27c2, where ECO 1 ran on its routed
-database. The ECO copies the fan-in cone of `active_end` from the patched RTL's synthesis,
+026f43e built in an empty folder on a new build machine through the GDS, with every report
+that r29 kept equal to r29's, and then pulled forward to 34b27c2, where ECO 1 ran on its
+routed database. The ECO copies the fan-in cone of `active_end` from the patched RTL's synthesis,
 removes the old cone's 32 cells and routes 292 nets again with no violation; sign-off's
 frozen check finds no other change to ports, pins, outline, clock tree or placement.
 
