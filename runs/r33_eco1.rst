@@ -40,7 +40,7 @@ synchronous reset's tree and the frame-start mux, and the decrement came after t
     ... decrement                          1211.2   slack -331.1
 
 The script that was kept copies the fan-in cone of ``active_end`` from the ECO's netlist
-(``eco/eco1/cone.py``: 115 cells once its 41 fanout buffers are left out, 84 register outputs
+(``eco/eco1/cone.py``: 115 cells once its 41 fanout buffers are left out, 83 register outputs
 and one port as inputs) into the routed database after the hold pass, in SLVT, and connects
 ``active_end``'s D pins to it. The old cone is then dead and is removed (32 cells). Trial
 edits on r33's global-route database, timed with global-route parasitics and the built tree:
