@@ -251,8 +251,9 @@ design's routed database and a sign-off configuration of its own at the same lim
 
 - ECO 1 (`eco/eco1`, `signoff/nyons_fvu_eco1.toml`): `active_end` takes the new frame's
   V_ACTIVE - 1 at the frame's start edge, because with TABLE_WINDOW 0 the line-0 probe reads
-  it in cycle 0 of the frame to flag the frame's last line. The other frame constants can
-  first act in cycle 1. The copies are synthesized as the ECO's reference
+  it in cycle 0 of the frame to flag the frame's last line. The other frame constants first
+  act in cycle 1 or later, and the inset's last row also judges the previous frame's remaining
+  inset lines until the inset's arm (see Open). The copies are synthesized as the ECO's reference
   netlist (`make eco1-synth`); `eco/eco1/cone.py` writes the fan-in cone of `active_end` from
   it, and `eco/eco1/eco.tcl` copies that cone into the routed database after the hold pass in
   SLVT, reading the same registers and ports, removes the old cone, legalizes the copy with
