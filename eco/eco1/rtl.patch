@@ -15,9 +15,9 @@
    // FRAME CONSTANTS
 +  // active_end takes the new frame's value at the frame's start edge, because the line-0 probe
 +  // reads it in cycle 0 of the frame when TABLE_WINDOW is 0. The others are loaded one cycle
-+  // after the frame copy, and each can first act in cycle 1: it is compared with the column
-+  // count, which is 0 in cycle 0 while the smallest of them is 63, or it is read behind the
-+  // probe pipeline or, for the inset's rows, from the inset's arm on.
++  // after the frame copy and first act in cycle 1 or later: against the column count, which is
++  // 0 in cycle 0 while the smallest of them is 63; behind the probe pipeline; inset_column and
++  // inset_first_row from the inset's arm on; inset_last_row in the inset's stream from cycle 1.
    always_ff @(posedge clk) begin
      if (reset) begin
        line_end <= 13'd2895;
