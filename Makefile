@@ -114,13 +114,13 @@ include flow/checks.mk
 # The bench, coverage and mutants run beside the flow. ci-flow checks the flow through global
 # placement; the floorplan check and signoff's early run read the legalized placement, since
 # keep-outs hold only after detailed placement.
-# The design is the frozen one with ECO 1 (eco/eco1), so the function checks judge its patched
-# copies of the RTL and testbench.
-SIGNOFF = signoff run signoff/nyons_fvu_eco1.toml
+# The design is the frozen one with ECO 1 and ECO 2 (eco/eco1, eco/eco2), so the function checks
+# judge their patched copies of the RTL and testbench.
+SIGNOFF = signoff run signoff/nyons_fvu_eco2.toml
 CI_OUT = $(BUILD_DIR)/ci
 
 .PHONY: ci
-ci: eco1-sources
+ci: eco2-sources
 	@mkdir -p $(CI_OUT)
 	@echo "signoff: lock, design, bench, coverage, mutants (log in $(CI_OUT)/function.log)"
 	@( $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function \
@@ -136,18 +136,18 @@ ci: eco1-sources
 	test $$flow -eq 0 && test "$$(cat $(CI_OUT)/function.status)" = 0
 
 # SIGN-OFF
-# Rebuilds every result from a clean checkout through the GDS and ECO 1, then runs every check
-# of signoff and the project's own checks on the ECO's final views. Each part runs even when
+# Rebuilds every result from a clean checkout through the GDS, ECO 1 and ECO 2, then runs every
+# check of signoff and the project's own checks on ECO 2's final views. Each part runs even when
 # another fails, and the target fails if any did. The log of signoff is in
 # $(BUILD_DIR)/signoff.log.
-FINAL = $(OUT)/eco1/final
+FINAL = $(OUT)/eco2/final
 OWN_CHECKS = own-scan own-four-state own-capture own-vt own-floorplan own-clocks own-v1 own-channels
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 # SIGNOFF_ARGS adds options to the run, such as --release --record for a release.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
-signoff: final eco1
+signoff: final eco2
 	@status=0; echo "signoff: every check (log in $(BUILD_DIR)/signoff.log)"; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff.log 2>&1 || status=1; tail -n 60 $(BUILD_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
@@ -183,3 +183,4 @@ include flow/route.mk
 include flow/eco.mk
 include flow/handoff.mk
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk

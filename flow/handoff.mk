@@ -3,7 +3,7 @@
 # $(OUT)/handoff. make handoff reads every view back in the tool that uses it and stops at the
 # first FAIL line. make pins-doc HANDOFF_RUN=<run> renews doc/pins.rst from the pin table.
 HANDOFF = $(OUT)/handoff
-HANDOFF_FINAL = $(OUT)/eco1/final
+HANDOFF_FINAL = $(OUT)/eco2/final
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CORNERS = SS TT FF
