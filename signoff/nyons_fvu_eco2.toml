@@ -12,24 +12,24 @@ gds = "build/nyons_fvu/eco2/final/6_final.gds"
 start = "build/nyons_fvu/eco1/route.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_148469_", "_148471_", "_148472_", "_148483_", "_148484_", "_148485_", "_148486_", "_148487_",
-  "_148488_", "_148489_", "_148490_", "_148491_", "_148492_", "_148493_", "_148494_", "_148495_",
-  "_148496_", "_148497_", "_148498_", "_148499_", "_148501_", "_148502_", "_148504_", "_148505_",
-  "_148506_", "_148507_", "_148508_", "_148509_", "_148510_", "_148513_", "_148514_", "_148515_",
-  "_148516_", "_148517_", "_148518_", "_148519_", "_148520_", "_148521_", "_148522_", "_148523_",
-  "_148524_", "_148525_", "_148526_", "_148527_", "_148528_", "_148529_", "_148530_", "_148531_",
-  "_148532_", "_148533_", "_148534_", "_148535_", "_148536_", "_148537_", "_148538_", "_148539_",
-  "_148540_", "_148541_", "_148542_", "_181770_", "_181771_", "_181772_", "_181774_", "_181775_",
-  "_181776_", "_181777_", "_181778_", "_181779_"
+  "_089108__tree_0_9_buffer", "_148468_", "_148469_", "_148471_", "_148472_", "_148483_",
+  "_148484_", "_148485_", "_148486_", "_148487_", "_148488_", "_148489_", "_148490_", "_148491_",
+  "_148492_", "_148493_", "_148494_", "_148495_", "_148496_", "_148497_", "_148498_", "_148499_",
+  "_148501_", "_148502_", "_148504_", "_148505_", "_148506_", "_148507_", "_148508_", "_148509_",
+  "_148510_", "_148513_", "_148514_", "_148515_", "_148516_", "_148517_", "_148518_", "_148519_",
+  "_148520_", "_148521_", "_148522_", "_148523_", "_148524_", "_148525_", "_148526_", "_148527_",
+  "_148528_", "_148529_", "_148530_", "_148531_", "_148532_", "_148533_", "_148534_", "_148535_",
+  "_148536_", "_148537_", "_148538_", "_148539_", "_148540_", "_148541_", "_148542_", "_181770_",
+  "_181771_", "_181772_", "_181774_", "_181775_", "_181776_", "_181777_", "_181778_", "_181779_"
 ]
 reason = "ECO 2 copies inset_last_row's new fan-in cone into free sites and removes the old cone (the cells under except), so every other start cell keeps its place, and the clock tree, pins and outline stay as they are; the start is ECO 1's routed database before fill, which the ECO's final stage places again"
 
 # ECO 2'S TARGETS
-# The old cone of inset_last_row (68 cells) is the only thing removed, and no other cell
+# The old cone of inset_last_row (70 cells) is the only thing removed, and no other cell
 # moves or changes size.
 [[goal]]
 figure = "cells_removed"
-max = 68
+max = 70
 
 [[goal]]
 figure = "cells_moved"

@@ -221,18 +221,14 @@ causes):
 - ECO 1's edit report (`reports/eco1.txt`) says that every input of the copied cone goes
   through a cell of its own. That holds for its 83 register outputs; its one port input,
   `test_mode`, is read straight from the port's net.
-- Between a frame's start and the inset's arm at the line-0 probe, the inset buffer judges the
-  previous frame's remaining lines against the new frame's last inset row, while its fill row
-  is still the previous frame's. By reasoning on the RTL, not by simulation: a remaining line
-  above the previous frame's last row and up to the new one is then neither dropped nor
-  written, so the inset stream waits until the arm makes the line stale, and one or two such
-  lines can be written and then discarded at the arm. The previous frame's tail (up to 383
-  inset lines, about 74,000 cycles) is then dropped after the probe instead of before it. Within
-  the vertical-blank budget of the interface note (Frame timing) the half layer needs more
-  time after the probe than this, so by this reasoning no pixel or underrun bit changes. No
-  bench run drives the case. ECO 1's patch comment says that the frame constants other than `active_end` first act
-  from cycle 1, the inset's rows from its arm; the inset's last row also acts before its arm
-  in this way.
+- ECO 2's test checks that the previous frame's inset tail ends before the next line-0 probe,
+  not that it runs at the DMA's rate: in its first pair the tail ends 20,606 cycles early, so
+  a slower tail that still ends in time would pass. That pair's blanks are longer than in the
+  case as first found (158 and 1,040 lines for 88 and 331), because with the shorter ones the
+  half layer underruns on the mended RTL as well, outside the interface note's frame timing.
+- ECO 2 makes the underrun run 1,712,262 cycles long (78,408 before), and the bench's runs
+  take about 57 s together where signoff asks for under 40 s (77 to 103 s already before ECO 2
+  on this machine); gatesim and mutants repeat them.
 - The bench cannot see whether core edge 1 clocks the AXI domain at power-up, so a fault that
   delays the AXI port enable by one AXI cycle goes unjudged at power-up from starts where it
   does; later resets catch it.
@@ -252,14 +248,23 @@ design's routed database and a sign-off configuration of its own at the same lim
 - ECO 1 (`eco/eco1`, `signoff/nyons_fvu_eco1.toml`): `active_end` takes the new frame's
   V_ACTIVE - 1 at the frame's start edge, because with TABLE_WINDOW 0 the line-0 probe reads
   it in cycle 0 of the frame to flag the frame's last line. The other frame constants first
-  act in cycle 1 or later, and the inset's last row also judges the previous frame's remaining
-  inset lines until the inset's arm (see Open). The copies are synthesized as the ECO's reference
+  act in cycle 1 or later. The copies are synthesized as the ECO's reference
   netlist (`make eco1-synth`); `eco/eco1/cone.py` writes the fan-in cone of `active_end` from
   it, and `eco/eco1/eco.tcl` copies that cone into the routed database after the hold pass in
   SLVT, reading the same registers and ports, removes the old cone, legalizes the copy with
   every other cell locked and routes the changed nets again (`make eco1`). The testbench
   change (`eco/eco1/tb.patch`) adds TABLE_WINDOW 0 frames after a one-line frame and the
   reverse to the table run, which fails on the frozen RTL.
+- ECO 2 (`eco/eco2`, `signoff/nyons_fvu_eco2.toml`), on ECO 1's copies and routed database:
+  `inset_last_row` takes the new frame's value at the inset's arm, together with the inset's
+  fill row. Until the arm the inset stream still serves the previous frame's remaining lines,
+  and against the new frame's last row a line above the previous frame's last row was
+  neither dropped nor written, so the stream waited for the arm and, with the gaze below the
+  previous frame, the next frame's first inset lines came late. `eco/eco2/cone.py` writes the
+  fan-in cone of `inset_last_row` from the copies' synthesis (`make eco2-synth`), and
+  `eco/eco2/eco.tcl` copies it into ECO 1's routed database in SLVT, removes the old cone and
+  routes the changed nets again (`make eco2`). The testbench change (`eco/eco2/tb.patch`)
+  adds two frame pairs to the underrun run, which fails on ECO 1's RTL (runs/r34_eco2.rst).
 
 ## Targets and results
 
