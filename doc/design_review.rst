@@ -278,8 +278,9 @@ Mutant survivors
 ----------------
 
 The mutants check of ``signoff`` on ECO 1's copies of the RTL and bench (``make ci`` of
-4d8a2ac) catches 28 of the 30 mutants drawn over all modules (bar 85%) and 17 of the 20 drawn
-in control logic (bar 70%). Five survive, and the check's own proof does not decide them
+4d8a2ac), and again on ECO 2's (run r34's record run of 74d883e), catches 28 of the 30 mutants
+drawn over all modules (bar 85%) and 17 of the 20 drawn in control logic (bar 70%). The same
+five survive in both, and the check's own proof does not decide them
 within its time limit. Mutants 22, 96, 102 and 107 survived on the frozen RTL as well
 (01c97c8, RTL and bench of 686f203, 29 of 30). We worked each one through against the plan
 and the RTL and found no input sequence for which any port differs in any cycle in func or

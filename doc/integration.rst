@@ -7,21 +7,26 @@ divides its own AXI clock, and it is configured over AXI4-Lite. Ports, registers
 rules are in the Nyons-FVU interface note, the scan and BIST procedures in the Nyons-FVU test
 note and every pin's place in the Nyons-FVU pins table.
 
-The views and figures below come from run r33 with ECO 1, which is release 1.2. Run r33 is a
-fresh clone of commit 026f43e, built in an empty folder on a new build machine through to the
-GDS, and its reports equal r29's wherever r29 kept them. ECO 1 (commit 34b27c2) was then made
-on r33's routed database. It makes ``active_end`` take the new frame's V_ACTIVE - 1 at the
-frame's start edge. The register's fan-in cone is copied in (115 cells and 83 input buffers)
-and the old cone removed (32 cells), and the clock tree, ports, pins and placement are
-otherwise unchanged. The sign-off record run of ECO 1 ends ``SIGNOFF PASS`` with 29 checks
-passed, and antenna, rebuilt, levels and record not applicable. The lock check, which the
-record run could not judge, passed in a run of its own.
+The views and figures below come from run r34 with ECO 1 and ECO 2, which is not a release.
+Release 1.2 remains run r33 with ECO 1. Run r34 is a fresh clone of commit f75cca6, built in an
+empty folder on a new build machine through to the GDS and ECO 1, whose reports equal r33's.
+ECO 1 makes ``active_end`` take the new frame's V_ACTIVE - 1 at the frame's start edge. ECO 2
+(commit 83c3d3a, with the sign-off configuration fixed in 74d883e) was then made on ECO 1's
+routed database. It makes ``inset_last_row`` in ``u_frame_control`` take the new frame's value
+at the inset's arm, together with the inset buffer's fill row, instead of one cycle after the
+frame copy. The register's fan-in cone is copied in (112 SLVT cells and 39 input cells, which
+are 37 HB1xp67 delay cells and 2 BUFx2 buffers) and the old cone removed (70 cells), and 222
+nets were routed again without violations. The clock tree, ports, pins and placement are
+otherwise unchanged, as sign-off's frozen check confirms.
+The sign-off record run of ECO 2 had passed 23 checks, with 8 (routing, clocks and
+the constraint checks among them) still running, when this note was written, so ECO 2 is not
+yet signed off. ECO 1 alone is signed off (run r33).
 
 The clock tree misses the plan's limits. The project's check-clocks measures the latest
 ``clk`` sink at 425.5 ps at SS against 350 ps, and a skew of 255.3 ps at SS and 207.0 ps at FF
-against 80 ps, while ``axi_clk`` ends at 280.4 ps, within its 420 ps. The clock checks of
-sign-off pass, with clock slew at TT of up to 49.8 ps against 60 ps and port skew of up to
-38.2 ps against 47.05 ps.
+against 80 ps, while ``axi_clk`` ends at 280.5 ps, within its 420 ps. The clock checks of
+sign-off passed on run r33 with ECO 1, with clock slew at TT of up to 49.8 ps against 60 ps and
+port skew of up to 38.2 ps against 47.05 ps.
 
 Delivery
 --------
@@ -84,18 +89,18 @@ parasitics and the SDC's driving cells and derates removed. The mean is taken ov
 The bist sessions give the same figures. The models carry the earliest and the latest as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
-.. list-table:: Insertion delay of clk, ps (run r33 with ECO 1, routed, extracted)
+.. list-table:: Insertion delay of clk, ps (run r34 with ECO 1 and ECO 2, routed, extracted)
    :header-rows: 1
 
    * - corner
      - core registers and macros: earliest / mean / latest
      - AXI registers: earliest / mean / latest
    * - SS
-     - 171.8 / 316.1 / 396.5
-     - 231.6 / 244.8 / 258.3
+     - 171.8 / 316.2 / 396.5
+     - 231.7 / 244.9 / 258.4
    * - TT
      - 133.8 / 249.9 / 331.8
-     - 177.1 / 188.2 / 199.9
+     - 177.2 / 188.3 / 200.0
    * - FF
      - 113.8 / 215.2 / 299.3
      - 148.9 / 159.0 / 170.5
@@ -104,7 +109,7 @@ We recommend balancing against the mean of the core registers. The spread of 225
 the block's clock miss against a skew limit of 80 ps, and the latest arrival is above the
 plan's 350 ps. The earliest sinks are macro clock pins. With OCV the macros arrive from
 170.2 ps at SS, and the flip-flops alone span 262.7 to 425.5 ps (the flow's final clock
-report, run r33 with ECO 1).
+report, run r34 with ECO 1 and ECO 2).
 
 ``axi_clk`` is made inside the block. A clock gate in ``fvu_clock_divider`` passes every second
 ``clk`` pulse, so ``axi_clk`` (1,882 ps) rises with every second rising edge of ``clk`` and is
@@ -171,9 +176,9 @@ Scan and BIST
 -------------
 
 The 24 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 943 or 944 flip-flops each
-(run r33 with ECO 1). Memory BIST runs March C- on all 19 macros at once in about 2,600 core
-cycles and reports one fail bit per macro in ``BIST_RESULT``. Both are described in the
-Nyons-FVU test note, with the chain file and the register sequence.
+(run r34 with ECO 1 and ECO 2). Memory BIST runs March C- on all 19 macros at once in about
+2,600 core cycles and reports one fail bit per macro in ``BIST_RESULT``. Both are described in
+the Nyons-FVU test note, with the chain file and the register sequence.
 
 Power
 -----
@@ -248,14 +253,14 @@ without clock uncertainty, so the SoC's own derates and uncertainty apply to the
 constant response bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` and the ignored address bits
 ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have none either. The clock-to-output arcs are
 the latest figure. For hold at the SoC the earliest clock-to-output is listed in the models'
-record (``reports/models.txt``). At FF it is 296.8 ps for the pixel output, 219.2 ps for the
-register port and 281.5 ps for the stream readies (run r33 with ECO 1).
+record (``reports/models.txt``). At FF it is 296.8 ps for the pixel output, 219.0 ps for the
+register port and 281.5 ps for the stream readies (run r34 with ECO 1 and ECO 2).
 
-The func and bist models agree within 0.1 ps on every arc at every corner on run r33 with
-ECO 1, since the BIST select changes no path from or to a port. Both are delivered, and either
-serves.
+The func and bist models agree within 0.1 ps on every arc at every corner on run r34 with
+ECO 1 and ECO 2, since the BIST select changes no path from or to a port. Both are delivered,
+and either serves.
 
-.. list-table:: Worst port figures of the func models, ps (run r33 with ECO 1)
+.. list-table:: Worst port figures of the func models, ps (run r34 with ECO 1 and ECO 2)
    :header-rows: 1
 
    * - ports
@@ -265,7 +270,7 @@ serves.
      - FF
    * - layer streams in
      - setup / hold
-     - 16.3 / 261.5
+     - 16.2 / 261.5
      - -0.1 / 202.2
      - -10.4 / 173.7
    * - layer stream readies
@@ -280,19 +285,19 @@ serves.
      - -131.3 / 157.8
    * - gaze
      - setup / hold
-     - -45.1 / 242.4
+     - -45.2 / 242.4
      - -56.4 / 192.9
      - -61.7 / 166.1
    * - register port in
      - setup / hold
-     - 527.9 / 205.8
-     - 324.5 / 165.1
-     - 212.7 / 143.8
+     - 528.7 / 206.0
+     - 325.0 / 165.2
+     - 213.4 / 144.0
    * - register port out, ``irq``
      - clock to output
-     - 424.3
-     - 309.9
-     - 247.1
+     - 424.7
+     - 310.2
+     - 247.3
    * - pixel output
      - clock to output
      - 610.4
@@ -312,8 +317,8 @@ every output.
 
 The kit has one extraction rule set (``rcx_patterns.rules``, one density model) and no
 corner rules, so the flow's one extraction serves SS, TT and FF, and the three SPEF files are
-the same file. Wire capacitance is 249.0 pF at every corner (run r33 with ECO 1, sign-off).
-A SoC that needs RC corners must extract the block again with its own rules.
+the same file. Wire capacitance is 249.2 pF at every corner (run r34 with ECO 1 and ECO 2,
+sign-off). A SoC that needs RC corners must extract the block again with its own rules.
 
 The standalone SDC files were written by OpenSTA from the block's SDC, one session for each
 mode and corner on the routed parasitics, and source no other file. The port budgets count
@@ -321,10 +326,10 @@ from the clock pin of one register inside the block, the one nearest the mean cl
 at that corner (``-reference_pin``), so each corner has its own file and the files serve with
 the netlist, not with the models. Read back with the netlist and the corner's parasitics in
 OpenSTA, each gives the worst slacks of the block's SDC in its mode at its corner, and these
-equal sign-off's (run r33 with ECO 1). A file read at another corner than its own can miss
-hold on the input paths.
+equal sign-off's (run r34 with ECO 1 and ECO 2). A file read at another corner than its own
+can miss hold on the input paths.
 
-.. list-table:: Worst slack of the standalone SDC files, setup / hold in ps (run r33 with ECO 1)
+.. list-table:: Worst slack of the standalone SDC files, setup / hold in ps (run r34 with ECO 1 and ECO 2)
    :header-rows: 1
 
    * - mode
@@ -332,16 +337,16 @@ hold on the input paths.
      - TT
      - FF
    * - func
-     - 17.3 / 6.1
-     - 146.2 / 6.2
+     - 17.3 / 3.8
+     - 146.3 / 6.2
      - 200.3 / 2.5
    * - bist
-     - 17.3 / 6.1
-     - 146.2 / 6.2
+     - 17.3 / 3.8
+     - 146.3 / 6.2
      - 200.3 / 2.5
    * - shift
-     - 516.1 / 3.5
-     - 614.5 / 5.5
+     - 516.4 / 3.8
+     - 615.4 / 6.4
      - 667.5 / 2.5
 
 The kit's ICG cells carry the condition ``when : "(ENA) + (!ENA * SE)"`` on their clock arcs.
@@ -371,4 +376,4 @@ from the half buffer's window registers into the gradient registers of ``upscale
 at TT and FF on the ``quarter_valid`` input. The worst hold lies on input paths at SS and TT,
 from ``half_data[40]`` into the half buffer's stream register and from ``scan_in[22]`` into
 the quarter buffer's, and at FF on a scan connection inside the half buffer (sign-off, func,
-run r33 with ECO 1).
+run r34 with ECO 1 and ECO 2).

@@ -96,15 +96,15 @@ Scan
 
 After synthesis every flip-flop except those of the two reset synchronizers is swapped for a
 scan flip-flop (SDFH, which has only an inverted output), and placement stitches them into 24
-chains from ``scan_in[i]`` to ``scan_out[i]``. On run r33 with ECO 1 the chains hold 22,642
-flip-flops, 943 or 944 each. The six synchronizer flip-flops (``u_core_reset.stage_q[2:0]`` and
-``u_axi_reset.stage_q[2:0]``) stay out of the chains.
+chains from ``scan_in[i]`` to ``scan_out[i]``. On run r34 with ECO 1 and ECO 2 the chains hold
+22,642 flip-flops, 943 or 944 each. The six synchronizer flip-flops
+(``u_core_reset.stage_q[2:0]`` and ``u_axi_reset.stage_q[2:0]``) stay out of the chains.
 
 Each scan flip-flop inverts, so a chain of 943 stages inverts from ``scan_in`` to ``scan_out``
-and a chain of 944 does not, unless repair placed an inverter on the way. On run r33 with
-ECO 1 the 14 chains of 943 invert and the 10 chains of 944 do not. The chain file gives this
-per chain and per cell. It is generated from the routed database by ``make handoff``
-(``flow/handoff_scan.tcl``) as two tables:
+and a chain of 944 does not, unless repair placed an inverter on the way. On run r34 with
+ECO 1 and ECO 2 the 14 chains of 943 invert and the 10 chains of 944 do not. The chain file
+gives this per chain and per cell. It is generated from the routed database by
+``make handoff`` (``flow/handoff_scan.tcl``) as two tables:
 
 - ``handoff/scan/scan_chains.csv``: chain, scan-in port, scan-out port, length and whether
   the chain inverts;
@@ -150,4 +150,4 @@ must treat the capture registers' D inputs from the macros as unknown (X) source
 
 The bench ``tests/scan_shift_tb.v`` shifts 1,144 bits through every chain of a netlist and
 checks each chain's length and inversion against the trace. It passes on the final netlist of
-run r33 with ECO 1 (``make own-scan``, one of ``make own-checks``).
+run r34 with ECO 1 and ECO 2 (``make own-scan``, one of ``make own-checks``).

@@ -386,6 +386,17 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - router 0 markers; record run SIGNOFF PASS nyons_fvu_eco1, 29 checks (lock passed in a run of its own); release run (release 1.2) SIGNOFF PASS, 31 checks (record 20 of 20); check-clocks and check-channels fail (pending)
      - 21,032 (signoff)
      - r33_eco1.rst, release_1.2.rst, r33_excerpts.txt, r33_routed.png
+   * - r34
+     - 5bad727, and ECO 1's and ECO 2's patched copies
+     - a clone of f75cca6 in an empty folder on a new machine, built to the GDS and ECO 1 (ECO 1's edit report and routed timing equal to r33's), then pulled to 74d883e: ECO 2 (inset_last_row's fan-in cone copied from the patched synthesis, 112 cells and 39 input cells, 70 cells removed, 222 nets routed again) to the GDS, then its record run and hand-off
+     - +17.3 (SS, signoff)
+     - 0
+     - +17.3
+     - +2.5 (FF, signoff, every mode)
+     - 0
+     - router 0 markers; record run unfinished at landing (23 checks passed, 8 not yet ended); check-clocks and check-channels fail (pending)
+     - not yet recorded
+     - r34_eco2.rst, r34_excerpts.txt, r34_routed.png
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):
 

@@ -8,7 +8,7 @@ feathered seams, one 30-bit pixel per cycle of the 1.0625 GHz core clock. It is 
 block with 19 SRAM macros, memory BIST and full scan, configured over AXI4-Lite at half the core
 clock.
 
-![Routed block, run r33 with ECO 1](runs/r33_routed.png)
+![Routed block, run r34 with ECO 1 and ECO 2](runs/r34_routed.png)
 
 The specification is in `doc/`: the plan (function, pipeline, memories, clocks, floorplan),
 the interface note (ports, registers, frame timing, reset, ordering rules) and the design
@@ -17,17 +17,23 @@ receives the block.
 
 ## Status
 
-`signoff` signs off the block with ECO 1 on run r33 (runs/r33_eco1.rst). Its record run,
-`make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` of a
-checkout of 34b27c2, ends SIGNOFF PASS nyons_fvu_eco1 with 29 checks passing and 5 that have
-nothing to judge (lock among them, since the clone had no locked limits beside it; a lock run
-of its own then passed), and runs/signoff.csv holds its figures. r33 is a fresh clone of
-026f43e built in an empty folder on a new build machine through the GDS, with every report
-that r29 kept equal to r29's, and then pulled forward to 34b27c2, where ECO 1 ran on its
-routed database. The ECO copies the fan-in cone of `active_end` from the patched RTL's synthesis,
-removes the old cone's 32 cells and routes 292 nets again with no violation; sign-off's
-frozen check finds no other change to ports, pins, outline, clock tree or placement.
+`signoff` signs off the block with ECO 1 and ECO 2 on run r34 (runs/r34_eco2.rst). Its record
+run, `make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record` of a
+checkout of 74d883e, started at 21:02 UTC and was still running when this was written: the 23
+checks that it had ended by 22:54 pass (lock, size, structure, design, equiv, bench, coverage,
+crossings, frozen, placement, grid, rtl, gatesim, mutants, lvs, macros, drc, parasitics,
+electrical, slack, corners, power and ir), antenna and rebuilt have nothing to judge, and
+exceptions, clocks, constrained, sdc, routing, goals, faults and record had not ended. So
+ECO 2 is not yet signed off, and runs/signoff.csv holds no row of it yet. r34 is a fresh clone
+of f75cca6 built in an empty folder on a new build machine through the GDS and ECO 1, with
+ECO 1's edit report and routed timing equal to r33's, and then pulled forward to 74d883e,
+where ECO 2 ran on ECO 1's routed database. ECO 2 copies the fan-in cone of `inset_last_row`
+from the patched RTL's synthesis, removes the old cone's 70 cells and routes 222 nets again
+with no violation; sign-off's frozen check finds no other change to ports, pins, outline,
+clock tree or placement.
 
+ECO 1 alone is r33's (`signoff/nyons_fvu_eco1.toml`, runs/r33_eco1.rst): its record run of
+34b27c2 and its release run of d941d45 (release 1.2) end SIGNOFF PASS nyons_fvu_eco1.
 The frozen design without the ECO is r29's (`signoff/nyons_fvu.toml`): its record run of
 2ad7e82 and the release run of 1a2d9ea (release 1.1) end SIGNOFF PASS, a fresh clone rebuilt
 its final DEF and netlist byte for byte (r30, runs/r30_clean_clone_global_route.rst), and
@@ -40,13 +46,16 @@ them, not `signoff`: clock insertion and skew (check-clocks) and DR-11's macro c
 Each had three tree designs, and each stands in `signoff/pending` with its best figure and
 cause. The macro channels also still hold 571 hold cells, which goes against the plan. The
 project's check-channels fails on them, and after three attempts (r22, r26 and r27, r32) the
-miss stands in `signoff/pending` with its figure and causes. ECO 1 changes none of the three.
+miss stands in `signoff/pending` with its figure and causes. ECO 1 and ECO 2 change none of the
+three.
 
 Release 1.2 is r33 with ECO 1, whose release run from a checkout of d941d45 ends SIGNOFF
 PASS nyons_fvu_eco1 with 31 checks, lock and record (20 of 20) among them (see Release).
+ECO 2 has had its record run but no release run, so it is in no release yet.
 Release 1.1 is r29, from commit 1a2d9ea, and release 1.0 is commit 0cb10d7, built as run r20
 from a clean checkout (runs/release_1.0.rst).
-The RTL is complete at full size and frozen, and ECO 1 is its one change (see RTL freeze).
+The RTL is complete at full size and frozen, and ECO 1 and ECO 2 are its changes (see RTL
+freeze).
 
 Closed:
 
@@ -54,74 +63,86 @@ Closed:
 - Self-checking testbench with a bit-exact reference model: twelve runs, every output cycle
   compared, DR-1 to DR-9 and R2-1 to R2-5 covered (see the design review table). With ECO 1's
   testbench change the table run also drives TABLE_WINDOW 0 after a one-line frame and the
-  reverse, and fails on the frozen RTL.
-- Sign-off of ECO 1 on r33 (record run, SIGNOFF PASS nyons_fvu_eco1): size, structure,
-  design, equiv, bench (15 of 15), coverage, frozen, gatesim (24 of 24), rtl, mutants,
-  crossings, drc, macros, placement, power, lvs, grid, ir, parasitics, electrical, slack (54 of
-  54), corners, exceptions, constrained, clocks, sdc, routing, goals (7 of 7) and faults (9 of
-  9) pass, and lock in a run of its own. antenna is N/A because the kit's technology LEF has
-  no antenna rules, rebuilt because nothing is listed, levels because there is no hardened
-  block, and record because the run writes the figures to runs/signoff.csv.
-- Equivalence with `test_mode` compared: ECO 1's configuration holds only `scan_en` at 0, so
-  equiv and rtl compare the synchronized resets' and clock gates' `test_mode` terms too
-  (22,648 of 22,648 registers' next states, clocks and resets equal to the ECO's synthesized
-  netlist; 24,168 next states and 22,991 clocks and resets equal to the patched RTL). The
+  reverse, and fails on the frozen RTL. With ECO 2's the underrun run also drives two frame
+  pairs in which the previous frame's inset tail must be taken before the next line-0 probe,
+  with every pixel compared and no underrun bit allowed, and fails on ECO 1's RTL (775 errors,
+  768 wrong pixels and `underrun_inset` in the pair with the gaze below both frames).
+- Sign-off of ECO 2 on r34, as far as its record run had gone (see Status): lock, size,
+  structure, design, equiv (6 of 6), bench (15 of 15), coverage, crossings, frozen (7 of 7),
+  placement, grid, rtl (6 of 6), gatesim (24 of 24), mutants, lvs, macros, drc, parasitics,
+  electrical (19 of 19), slack (54 of 54), corners, power and ir pass. antenna is N/A because
+  the kit's technology LEF has no antenna rules, and rebuilt because nothing is listed. ECO 1
+  alone was signed off on r33 (record and release runs, SIGNOFF PASS nyons_fvu_eco1).
+- Equivalence with `test_mode` compared: ECO 1's and ECO 2's configurations hold only `scan_en`
+  at 0, so equiv and rtl compare the synchronized resets' and clock gates' `test_mode` terms
+  too (both pass for ECO 2 on r34; the counts stand in the run's report, which is written at
+  its end; ECO 1 on r33: 22,648 of 22,648 registers' next states, clocks and resets equal to
+  the ECO's synthesized netlist, 24,168 next states and 22,991 clocks and resets equal to the
+  patched RTL). The
   frozen design's configuration holds only `scan_en` too, and its equiv and rtl pass that way
   on r33's frozen final views (runs/r33_eco1.rst); r29's record and release runs held
   `test_mode` at 0 as well.
-- ECO 1's targets (signoff goals and frozen): 32 cells removed (at most 32), none moved or
-  resized, no change to ports, pins, pin order, outline, clock tree or other placement.
-- Hold (signoff, r33 with ECO 1): +6.1 ps at SS, +6.2 ps at TT and +2.5 ps at FF in func and
-  bist (`u_half_buffer.g_macro[2].word_y[158]/SI` at FF, a scan input), shift +3.5 / +5.5 /
-  +2.5 ps. Output hold is met in every mode (shift at FF: +5.1 ps at `s_axi_rdata[24]`).
-- Setup in func and bist at SS (signoff, r33 with ECO 1): +17.3 ps in both modes
-  (`u_half_buffer.window[332]` to `upscaler_half.gradient_x[3][8]`); +146.2 ps at TT and
-  +200.3 ps at FF; shift +516.1 ps. The ECO's clock pass swaps cells of near-critical paths to
+- ECO 2's frozen check (r34): no change to ports, pins, pin order, outline, clock tree or
+  other placement against ECO 1's routed database beyond the 70 removed cells that the
+  configuration lists (7 of 7). Its goals (at most 70 removed, none moved or resized) had not
+  been judged when the record run was last read. ECO 1's on r33: 32 removed (at most 32),
+  none moved or resized.
+- Hold (signoff, r34 with ECO 2): +3.8 ps at SS, +6.2 ps at TT and +2.5 ps at FF in func and
+  bist (`u_half_buffer.g_macro[2].word_y[158]/SI` at FF, a scan input), shift +3.8 / +6.4 /
+  +2.5 ps (the routed view, one session a mode and corner, equal to the hand-off's
+  read-backs; signoff slack passes 54 of 54). The SS figure is the input
+  `half_data[40]` into its stream register, as on r33 (+6.1 ps) and on the frozen design
+  (+4.4 ps): the register that the input budget counts from moves with each route, and its
+  clock arrival with it (301.6 ps on r33, 299.3 ps on r34).
+- Setup in func and bist at SS (signoff, r34 with ECO 2): +17.3 ps in both modes
+  (`u_half_buffer.window[332]` to `upscaler_half.gradient_x[3][8]`); +146.3 ps at TT and
+  +200.3 ps at FF; shift +516.4 ps. The ECO's clock pass swaps cells of near-critical paths to
   SLVT by odb on the routed parasitics, because repair_timing's own swaps had timed their
   nets on global-route estimates, about 27 ps short of the routed figure
   (runs/r21_eco_clock_pass.rst).
-- Electrical (signoff, r33 with ECO 1): no pin over 320 ps in any mode or corner, worst
-  315.0 ps at SS.
-- Clocks (signoff, r33 with ECO 1): port skew 38.2 ps at worst (FF; 36.9 ps at SS, 37.6 ps
-  at TT) against 47.05 ps, and clock slew at TT 49.8 ps at worst, no register clock pin over
+- Electrical (signoff, r34 with ECO 2): no pin over 320 ps in any mode or corner (19 of 19),
+  worst 315.0 ps at SS in the routed view.
+- Clocks (signoff, r33 with ECO 1; r34's clocks check had not ended): port skew 38.2 ps at
+  worst (FF; 36.9 ps at SS, 37.6 ps at TT) against 47.05 ps, and clock slew at TT 49.8 ps at
+  worst, no register clock pin over
   60 ps. The ECO's clock pass splits the leaves over the slew target and gives the late port
   registers leaves on earlier tile nets.
-- DRC (signoff, r33 with ECO 1): no marker in the windows that the deck drew. The project's
+- DRC (signoff, r34 with ECO 2): no marker in the windows that the deck drew. The project's
   check of V1 corner spacing over the whole die (`make check-v1`, flow/check_v1.py) finds no
-  pair closer than 23 nm among the 419,050 routed V1 cuts of the final DEF.
-- The project's checks on ECO 1's final views (the targets of `make own-checks`, run by
+  pair closer than 23 nm among the 419,250 routed V1 cuts of the final DEF.
+- The project's checks on ECO 2's final views (the targets of `make own-checks`, run by
   `make signoff` after the record run): scan shift through all 24 chains (943 to 944
   flip-flops, 1,144 bits each), four-state reset run, 3,360 of 3,360 read-data pins straight
-  to their capture registers (DR-12), SLVT 12.74% of 134,288 cells, outline, pins, keep-outs
+  to their capture registers (DR-12), SLVT 12.81% of 134,369 cells, outline, pins, keep-outs
   and chains as planned (utilization 59.9%), and no V1 pair closer than 23 nm over the die
   (check-v1): all pass. check-clocks and check-channels fail (below).
-- axi_clk insertion within 420 ps at SS (check-clocks): 280.4 ps at SS (r33 with ECO 1).
+- axi_clk insertion within 420 ps at SS (check-clocks): 280.5 ps at SS (r34 with ECO 2).
 - Worst functional path into a macro input, func at SS: +227.4 ps, from
   `u_quarter_buffer.mem_wdata[111]` through the BIST multiplexer to `wd_in[111]` of
   `quarter_line[7]` (runs/r29_macro_inputs.tcl, a probe with the routed view's commands, on
-  ECO 1's final database and extraction, as on r29's). Hold at the macro inputs: +69.1 ps at
-  SS and +5.8 ps at FF, same probe.
+  ECO 2's final database and extraction, as on r33's and r29's). Hold at the macro inputs:
+  +69.1 ps at SS and +5.8 ps at FF, same probe.
 - Global route with no overflow, detailed route with no marker, every ECO route, the hold
-  pass's route and ECO 1's route with no marker, each in one attempt (r33). Nets that stop a
+  pass's route and the routes of ECO 1 and ECO 2 with no marker, each in one attempt (r34). Nets that stop a
   route with DRT-1231 are rerouted from the first attempt and carried to the later routes.
 - Global-route convergence: the spine and ribs' double width kept r13's global route from
   converging; at single width the same database converges in 12 iterations
   (runs/r16_single_width_clock.rst).
-- Hand-off of ECO 1 (`make -j4 handoff` on r33 with ECO 1's final views, runs/r33_eco1.rst):
+- Hand-off of ECO 2 (`make -j4 handoff` on r34 with ECO 2's final views, runs/r34_eco2.rst):
   GDS, LEF abstract, Liberty at SS, TT and FF for func and bist, netlists, SPEF, standalone
   SDC for each mode and corner, pin table and chain files, each read back in its tool. Each
   of the nine SDC files gives sign-off's worst slacks in its mode at its corner (func and
-  bist +17.3 / +6.1 ps at SS, +146.2 / +6.2 at TT, +200.3 / +2.5 at FF; shift +516.1 / +3.5,
-  +614.5 / +5.5, +667.5 / +2.5). The timing sessions read run-time copies of the kit's SEQ
+  bist +17.3 / +3.8 ps at SS, +146.3 / +6.2 at TT, +200.3 / +2.5 at FF; shift +516.4 / +3.8,
+  +615.4 / +6.4, +667.5 / +2.5). The timing sessions read run-time copies of the kit's SEQ
   Liberty without the ICG arcs' `when` condition, as sign-off does, so the gated registers
   are clocked in shift. The six models agree with the block's own port figures within 2 ps.
 - Three clock-tree designs, each with its budget and measured result: r12's trunk and H-tree
-  (runs/r12), the spine of r13 to r33 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
+  (runs/r12), the spine of r13 to r34 (runs/r13_tree_trials.rst, runs/r16_routed.rst) and a
   wire-balanced trunk and H-tree (runs/r17_balanced_tree.rst, tree stage only). None reaches
   350 ps, and the spine is kept.
 - Size: the requirements' estimate of 50,000 cells is corrected by trial synthesis to about
   112,000 (limit 224,000).
-- Mutants (ECO 1's copies): 28 of 30 and 17 of 20. The five survivors (17, 22, 96, 102, 107)
+- Mutants (ECO 2's copies, r34's record run, as on ECO 1's): 28 of 30 and 17 of 20. The five survivors (17, 22, 96, 102, 107)
   change no port in any cycle of func or bist, as the design review argues for each (section
   Mutant survivors), so no bench run can catch them. Survivor 17 acts only with `test_mode`
   high, where the scan shift check shifts through the gate's registers on the final netlist;
@@ -132,7 +153,7 @@ causes):
 
 - Hold cells in the macro channels (check-channels): the plan keeps hold cells out of the
   channels, but the hold repairs of the tree stage and of global routing place them without
-  the channels blocked. check-channels on ECO 1's final database (r33) counts 571 of its 5,827
+  the channels blocked. check-channels on ECO 2's final database (r34) counts 571 of its 5,827
   hold cells in channels, as on r29 (all from the tree and global-route repairs; the ECO
   stage's hold cells stay out, and the post-route hold pass swaps cells in place). 470 lead to scan inputs, 10 to a
   scan input and a logic input, 82 to logic inputs and 9 to macro address inputs; on r25's
@@ -160,20 +181,20 @@ causes):
   Both scan orders stay off by default, so main's flow builds r29's design and ECO 1 on it. What remains is
   the half block's macro clock lead (DR-11, pending), which the address holds need, and the
   global router's choice of layers for the tree's nets.
-- Clock insertion and skew (check-clocks on ECO 1's final extraction, r33, as on r29): clk
+- Clock insertion and skew (check-clocks on ECO 2's final extraction, r34, as on r33 and r29): clk
   latest 425.5 ps at SS against 350, skew 255.3 ps at SS and 207.0 ps at FF against 80, in
   func and bist, and scan_clk the same in shift (r24: 440.3 ps, 269.5 and 222.0 ps); axi_clk
-  280.4 ps at SS, within 420. In the flow's global
+  280.5 ps at SS, within 420. In the flow's global
   route `clk_spine_4` leaves its row over `half_line[5]` and `half_line[6]`, where the half
   macros' read data crowd M6, for a detour of about 100 um partly on M5, and the far ribs
   `clk_rib_38` and `clk_rib_39` keep 41 to 46 um on M4 and M5; routed alone, the spine net stays
   on M6 and M7 (runs/release_1.0.rst).
-- DR-11: 8 of 19 macros are 15 ps ahead of their launching registers at FF in r33 with
-  ECO 1, as in r29 (the flow's final clock report); the half block's eight macros are 6.9 to 108.9 ps behind, and
+- DR-11: 8 of 19 macros are 15 ps ahead of their launching registers at FF in r34 with
+  ECO 2, as in r33 and r29 (the flow's final clock report); the half block's eight macros are 6.9 to 108.9 ps behind, and
   quarter_line[4] to [6] 10.6 to 14.4 ps ahead (r24: 9 of 19).
-- The ECO stage touches about 1,290 nets in r28, r29 and r33 (89 in its clock pass, 12 in its
-  SS pass, 1,137 in its FF pass, 50 in its shift pass), the hold pass 47 more, and ECO 1
-  292. That is more than the tens
+- The ECO stage touches about 1,290 nets in r28, r29, r33 and r34 (89 in its clock pass, 12
+  in its SS pass, 1,137 in its FF pass, 50 in its shift pass), the hold pass 47 more, ECO 1
+  292 and ECO 2 222. That is more than the tens
   to hundreds that an ECO should touch. Of the stage's stop-checks, the ones listed in
   runs/eco_check_faults.rst were seen to fail on planted or real inputs. These have not been,
   because their inputs cannot be planted without editing the scripts or the kit:
@@ -185,7 +206,7 @@ causes):
   - the hold pass's stops on no channel, on unequal widths, on a missing master (the RVT
     variant of a flip-flop among them), on a wider cell in a channel and on global-route
     overflow.
-- Hold at FF is met by +2.5 ps (signoff and the routed view, r33 with ECO 1). The post-route hold pass brings every
+- Hold at FF is met by +2.5 ps (signoff and the routed view, r34 with ECO 2). The post-route hold pass brings every
   endpoint within 2 ps of a miss to 5 ps or more, by swapping its hold buffer for a delay cell
   or, where the path has none, its launching flip-flop to RVT; endpoints between 2 and 5 ps
   are left as they are. Any later change to the route must be timed again at FF.
@@ -213,7 +234,7 @@ causes):
   gates have no clock there, as the hand-off's trace showed (runs/r29_handoff_corners.rst),
   and the shift pass repairs hold only at the other registers. The flow's own mode, which
   holds `test_mode` at 0 and leaves `scan_en` free, clocks them, and sign-off times all of
-  them in shift (hold +3.5 ps at SS, +2.5 ps at FF, r33 with ECO 1). Reading the copies in the ECO would
+  them in shift (hold +3.8 ps at SS, +2.5 ps at FF, r34 with ECO 2). Reading the copies in the ECO would
   change its stage's key; it is not done.
 - The read data of `half_line[0]` and `half_line[1]` cross `half_line[0]` on M6 because about
   200 of each macro's 256 capture registers are placed west of it; this is where global routing
@@ -268,43 +289,45 @@ design's routed database and a sign-off configuration of its own at the same lim
 
 ## Targets and results
 
-Figures from RTL commit 5bad727 with ECO 1. Routed figures are from run r33 with ECO 1 (the
-record run of 34b27c2, SIGNOFF PASS nyons_fvu_eco1), by `signoff` on its final views and by
-`make own-checks`, unless the row names another source. The frozen design without the ECO
-(r29, r31) gave the same figures within 1.7 ps (runs/r33_eco1.rst). Timing is at SS, TT and
+Figures from RTL commit 5bad727 with ECO 1 and ECO 2. Routed figures are from run r34 with
+ECO 2 (the record run of 74d883e, unfinished, see Status), by `signoff` on its final views and by the
+project's own checks on the same views, unless the row names another source. ECO 1 alone
+(r33) and the frozen design (r29, r31) gave the same figures within 2.3 ps (runs/r34_eco2.rst,
+runs/r33_eco1.rst). Timing is at SS, TT and
 FF with 5% OCV and 28 ps setup uncertainty, on extracted parasitics and the macros'
 typical-only views.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, func | 941 ps | met, WNS +17.3 ps at SS (signoff, routed) | r33 with ECO 1 |
-| core clock, bist | 941 ps | met, WNS +17.3 ps at SS (signoff, routed) | r33 with ECO 1 |
-| scan shift | 10 ns | setup met, +516.1 ps at SS (signoff, routed); hold: see hold | r33 with ECO 1 |
-| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r33 with ECO 1 |
-| hold | 10 ps uncertainty, every corner | +6.1 ps at SS, +6.2 ps at TT, +2.5 ps at FF in func and bist; shift +3.5 / +5.5 / +2.5 ps; output hold met in every mode (shift at FF: +5.1 ps) (signoff, routed) | r33 with ECO 1 |
-| worst functional path into a macro input | met with the BIST multiplexers in place | +227.4 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +69.1 ps at SS, +5.8 ps at FF | probe with the routed view's commands, r33 with ECO 1 (r29 the same) |
+| core clock, func | 941 ps | met, WNS +17.3 ps at SS (signoff, routed) | r34 with ECO 2 |
+| core clock, bist | 941 ps | met, WNS +17.3 ps at SS (signoff, routed) | r34 with ECO 2 |
+| scan shift | 10 ns | setup met, +516.4 ps at SS (signoff, routed); hold: see hold | r34 with ECO 2 |
+| AXI clock | 1,882 ps, derived from clk | met inside the func and bist figures above | r34 with ECO 2 |
+| hold | 10 ps uncertainty, every corner | +3.8 ps at SS, +6.2 ps at TT, +2.5 ps at FF in func and bist; shift +3.8 / +6.4 / +2.5 ps; output hold met in every mode (signoff slack 54 of 54, routed) | r34 with ECO 2 |
+| worst functional path into a macro input | met with the BIST multiplexers in place | +227.4 ps at SS, `wd_in[111]` of `quarter_line[7]`; hold +69.1 ps at SS, +5.8 ps at FF | probe with the routed view's commands, r34 with ECO 2 (r33 and r29 the same) |
 | port budgets, drivers, loads | limits file | signoff sdc: 32 of 32; port skew 38.2 ps at FF against 47.05 ps, 0 of 461 port registers over | r33 with ECO 1 |
 | line time | <= 2,900 cycles | 2,896 | bench, workload run |
 | pixel latency | <= 28 cycles | 26 | bench, workload run |
 | BIST | < 12,000 cycles, pass/fail per macro | 2,568, all 19 pass, every injected fault found | bench, bist run |
-| SLVT share | <= 28% of cells | 12.74% (17,106 of 134,288) on the final netlist | check-vt, r33 with ECO 1 |
+| SLVT share | <= 28% of cells | 12.81% (17,212 of 134,369) on the final netlist | check-vt, r34 with ECO 2 |
 | starting utilization | 54%, 1.6:1 | 54.0%, 393.984 x 246.24 um | r06 synthesis and floorplan |
-| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan, r33 with ECO 1 |
-| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r33 with ECO 1 |
-| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r33 with ECO 1 |
-| clock insertion | <= 350 ps (420 ps axi_clk) | 425.5 ps (280.4 ps) at SS, routed | check-clocks, r33 with ECO 1 |
-| clock skew | <= 80 ps, SRAM pins counted | 255.3 ps at SS, 207.0 ps at FF, routed | check-clocks, r33 with ECO 1 |
+| final utilization | | 59.9% (cells, taps and macros over the core, fill left out) | check_floorplan, r34 with ECO 2 |
+| read data to capture register | no cell between | 3,360 of 3,360 pins direct on the final netlist | check-capture, r34 with ECO 2 |
+| scan | 24 chains within 5% | 24 chains of 943 to 944 flip-flops, each shifts 1,144 bits, final netlist | check_floorplan and check-scan, r34 with ECO 2 |
+| clock insertion | <= 350 ps (420 ps axi_clk) | 425.5 ps (280.5 ps) at SS, routed | check-clocks, r34 with ECO 2 |
+| clock skew | <= 80 ps, SRAM pins counted | 255.3 ps at SS, 207.0 ps at FF, routed | check-clocks, r34 with ECO 2 |
 | clock slew | <= 60 ps at TT | 49.8 ps, none of 22,648 clock pins over | signoff clocks, r33 with ECO 1 |
-| hold cells in macro channels | none (the plan, Floorplan) | 571 of 5,827 | check-channels on the final database, r33 with ECO 1 |
-| macro clock offset (DR-11) | >= 15 ps ahead at FF | 8 of 19 meet it; the half block's macros 6.9 to 108.9 ps behind | the flow's final clock report, r33 with ECO 1 |
-| data slew | <= 320 ps | none over, worst 315.0 ps at SS | signoff electrical, r33 with ECO 1 |
-| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass; no V1 pair under 23 nm over the whole die (check-v1) | r33 with ECO 1 |
-| static IR drop | <= 3% per rail | 0.91% on VDD and on VSS (static, ideal supplies on the M9 pins) | signoff ir, r33 with ECO 1 |
-| power | | 129.0 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.4 mW, leakage 2.9 mW) | signoff power, r33 with ECO 1 |
-| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,809 at DIRECTIONS 4 (ECO 1's synthesis; 111,619 frozen) | signoff size, r33 with ECO 1 |
-| coverage | 90% lines and branches | 99.85% lines, 99.76% branches | signoff coverage, r33 with ECO 1 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20; survivors 17, 22, 96, 102 and 107 change no port in func or bist (design review) | signoff mutants, r33 with ECO 1 |
+| hold cells in macro channels | none (the plan, Floorplan) | 571 of 5,827 | check-channels on the final database, r34 with ECO 2 |
+| macro clock offset (DR-11) | >= 15 ps ahead at FF | 8 of 19 meet it; the half block's macros 6.9 to 108.9 ps behind | the flow's final clock report, r34 with ECO 2 |
+| data slew | <= 320 ps | none over, worst 315.0 ps at SS | signoff electrical and the routed view, r34 with ECO 2 |
+| routing | no overflow, then no violation | no overflow; no router marker; signoff drc passes (routing had not ended in r34's record run); no V1 pair under 23 nm over the whole die (check-v1) | r34 with ECO 2 |
+| static IR drop | <= 3% per rail | 0.91% on VDD and on VSS (static, ideal supplies on the M9 pins) | signoff ir, r33 with ECO 1 (r34's passes; its figures stand in the run's report) |
+| power | | 129.0 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.4 mW, leakage 2.9 mW) | signoff power, r33 with ECO 1 (r34's passes; its figures stand in the run's report) |
+| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,809 at DIRECTIONS 4 (ECO 1's synthesis; 111,619 frozen); ECO 2's size check passes | signoff size, r33 with ECO 1 |
+| coverage | 90% lines and branches | passes (99.85% lines, 99.76% branches on ECO 1's copies) | signoff coverage, r34 with ECO 2 (figures r33) |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20; survivors 17, 22, 96, 102 and 107 change no port in func or bist (design review) | signoff mutants, r34 with ECO 2 |
 | ECO 1 | at most 32 cells removed, none moved or resized | 32 removed, 0 moved, 0 resized; ports, pins, outline and clock tree unchanged | signoff goals and frozen, r33 with ECO 1 |
+| ECO 2 | at most 70 cells removed, none moved or resized | frozen passes (70 removed cells listed, nothing else changed); goals not yet judged | signoff frozen, r34 with ECO 2 |
 
 ## Test command
 
@@ -312,18 +335,18 @@ typical-only views.
 make ci
 ```
 
-`make ci` makes the patched copies of ECO 1 (`make eco1-sources`) and runs `signoff run
-signoff/nyons_fvu_eco1.toml --only lock,design,bench,coverage,mutants` on them beside the flow from synthesis through global placement with its checks (no unconstrained
+`make ci` makes the patched copies of ECO 1 and ECO 2 (`make eco2-sources`) and runs `signoff run
+signoff/nyons_fvu_eco2.toml --only lock,design,bench,coverage,mutants` on them beside the flow from synthesis through global placement with its checks (no unconstrained
 endpoint, no constraint that matches nothing, legal macros, connected supplies), then
 detailed placement, the floorplan and scan check (`flow/check_floorplan.tcl`), the netlist
 checks (`make check-capture check-vt check-four-state`), the V1 check on its stand-in DEF,
 check-channels on its stand-in (`make check-channels-stand-in`: the placed database with one
 hold cell outside the channels) and
 `signoff run --early` on the placed database.
-`.ci/run` installs what it needs and calls it; clean clones of 4d8a2ac and d941d45, with
-ECO 1's copies, ran it green with an empty HOME in 32 minutes each, pinned to four cores
-beside the flow or the release run (earlier clones of 907f41f, 4f61ccb and 3999dfe, before
-ECO 1, in 21 to 23 minutes). The whole flow through detailed placement is `make place`; `make
+`.ci/run` installs what it needs and calls it; a clean clone of 83c3d3a, with ECO 2's copies,
+ran it green with an empty HOME in 28 minutes, pinned to four cores beside the flow (clones of
+4d8a2ac and d941d45, with ECO 1's copies, in 32 minutes each; earlier clones of 907f41f,
+4f61ccb and 3999dfe, before ECO 1, in 21 to 23 minutes). The whole flow through detailed placement is `make place`; `make
 final` goes on through the tree (`SCAN_ORDER=1` adds the trial stage that puts the scan
 chains in order by clock net once it is built, flow/scan_order.tcl, and `SCAN_ORDER=channel`
 orders only the runs inside the macro channels, on global-route arrivals; both off by
@@ -342,10 +365,11 @@ buffers of the endpoints within 2 ps of a hold miss at FF swapped for HB delay c
 routed parasitics, and where a path has no such buffer its launching flip-flop swapped to
 RVT in place, and a cell whose own V1 cuts lie under 23 nm from a routed V1 of its nets
 moved one site, then routed again) and extraction to the GDS. `make signoff` rebuilds
-everything through ECO 1 (`make eco1`: the patched copies' synthesis, `eco/eco1/cone.py` and
-`eco/eco1/eco.tcl` on the hold pass's routed database, the ECO's route and its final stage)
-and runs every check of `signoff` and the project's own checks on ECO 1's final views
-(`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r33; r20 rebuilt r16's detailed route byte
+everything through ECO 1 and ECO 2 (`make eco1`: the patched copies' synthesis,
+`eco/eco1/cone.py` and `eco/eco1/eco.tcl` on the hold pass's routed database, the ECO's route
+and its final stage; `make eco2`: the same with `eco/eco2/cone.py` and `eco/eco2/eco.tcl` on
+ECO 1's routed database) and runs every check of `signoff` and the project's own checks on
+ECO 2's final views (`NUM_CORES=8 ROUTE_CORES=14` gave runs r11 to r34; r20 rebuilt r16's detailed route byte
 for byte from a clean checkout, but in r24's session a clean rebuild's placed database had two
 repeaters mirrored against r24's; from 24abd47 the place stage leaves out the step that
 mirrored them, and r25's clean placement equals the three others made since, byte for byte;
@@ -365,10 +389,10 @@ standalone SDC of each mode and corner, pin table, scan chains) and reads each b
 tool, each SDC file against the project SDC's worst slacks at its corner (about 15 minutes at
 `-j2`); `make pins-doc HANDOFF_RUN=<run>` renews `doc/pins.rst` from its pin table.
 
-Each of the project's own checks has a `[[fault]]` entry in `signoff/nyons_fvu.toml` and in
-`signoff/nyons_fvu_eco1.toml`, which plants a bad input in a copy of the project and its build
-and names the message the check must fail with. `signoff run signoff/nyons_fvu_eco1.toml
---only faults -j 3` runs the nine entries on
+Each of the project's own checks has a `[[fault]]` entry in `signoff/nyons_fvu.toml`,
+`signoff/nyons_fvu_eco1.toml` and `signoff/nyons_fvu_eco2.toml`, which plants a bad input in a
+copy of the project and its build and names the message the check must fail with. `signoff run
+signoff/nyons_fvu_eco2.toml --only faults -j 3` runs the nine entries on
 the build's synthesized netlist and placed database in about 7 minutes (414 s in r33's record
 run, 9 of 9), most of it in the two scan shift
 simulations, and they are left out of `make ci`. Because check-clocks misses its limits on
