@@ -18,9 +18,8 @@ frame copy. The register's fan-in cone is copied in (112 SLVT cells and 39 input
 are 37 HB1xp67 delay cells and 2 BUFx2 buffers) and the old cone removed (70 cells), and 222
 nets were routed again without violations. The clock tree, ports, pins and placement are
 otherwise unchanged, as sign-off's frozen check confirms.
-The sign-off record run of ECO 2 had passed 23 checks, with 8 (routing, clocks and
-the constraint checks among them) still running, when this note was written, so ECO 2 is not
-yet signed off. ECO 1 alone is signed off (run r33).
+The sign-off record run of ECO 2 ends ``SIGNOFF PASS`` with 30 checks passed, and antenna,
+rebuilt, levels and record not applicable.
 
 The clock tree misses the plan's limits. The project's check-clocks measures the latest
 ``clk`` sink at 425.5 ps at SS against 350 ps, and a skew of 255.3 ps at SS and 207.0 ps at FF

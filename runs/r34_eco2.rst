@@ -128,18 +128,19 @@ Sign-off
 --------
 
 ``make signoff`` started ``signoff run signoff/nyons_fvu_eco2.toml -j 11 --record`` at
-21:02 UTC, with the hand-off beside it. When this record was written (22:54) it had ended 23
+21:02 UTC, with the hand-off beside it. By 6,362 s it had ended 23
 checks, all passing: lock (the locked limits lay beside the clone), size, structure, design,
 equiv (6 of 6), bench (15 of 15, the runs 64 s together), coverage, crossings, frozen (7 of
 7, the 70 removed cells listed and nothing else changed), placement, grid, rtl (6 of 6),
 gatesim (24 of 24; the underrun run took about 215 s on the synthesized netlist), mutants
 (28 of 30 and 17 of 20, the survivors 17, 22, 96, 102 and 107 as on ECO 1's copies), lvs,
 macros, drc, parasitics, electrical (19 of 19), slack (54 of 54), corners, power and ir.
-antenna and rebuilt have nothing to judge. exceptions, clocks, constrained, sdc, routing,
-goals, faults and record had not ended. The checks ran about 1.5 times slower than in r33's
-record run (ir at 6,362 s against 4,162 s), so the run was expected to end after this
-commit had to land, and its verdict and figures are not in this record or in
-runs/signoff.csv.
+Then exceptions, constrained, clocks (21 of 21) and sdc (32 of 32) at 7,150 s, routing
+at 7,943 s, goals (7 of 7: 70 removed, none moved or resized) and faults (9 of 9) passed, and
+the run ends ``SIGNOFF PASS nyons_fvu_eco2: 30 passed; not applicable: antenna, rebuilt,
+levels, record``, with its 18 figures in runs/signoff.csv (synthesis 111,924 cells, cell area
+21,038 um2, power 129.0 mW, setup +17.3 ps, hold +2.5 ps). The checks ran about 1.3 to 1.5
+times slower than in r33's record run (routing at 7,943 s against 6,211 s).
 
 The project's own checks, run on ECO 2's final views beside the sign-off (``make -k
 own-checks``): scan shift through 24 chains of 943 to 944 flip-flops, four-state, capture

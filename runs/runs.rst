@@ -394,8 +394,8 @@ Area is the standard-cell area with taps, beside 36,740 um2 of macros in a 393.9
      - +17.3
      - +2.5 (FF, signoff, every mode)
      - 0
-     - router 0 markers; record run unfinished at landing (23 checks passed, 8 not yet ended); check-clocks and check-channels fail (pending)
-     - not yet recorded
+     - router 0 markers; record run SIGNOFF PASS nyons_fvu_eco2, 30 checks; check-clocks and check-channels fail (pending)
+     - 21,038 (signoff)
      - r34_eco2.rst, r34_excerpts.txt, r34_routed.png
 
 Synthesis cell counts for the DIRECTIONS setting (same RTL, the flow's synthesis):

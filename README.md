@@ -19,12 +19,9 @@ receives the block.
 
 `signoff` signs off the block with ECO 1 and ECO 2 on run r34 (runs/r34_eco2.rst). Its record
 run, `make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record` of a
-checkout of 74d883e, started at 21:02 UTC and was still running when this was written: the 23
-checks that it had ended by 22:54 pass (lock, size, structure, design, equiv, bench, coverage,
-crossings, frozen, placement, grid, rtl, gatesim, mutants, lvs, macros, drc, parasitics,
-electrical, slack, corners, power and ir), antenna and rebuilt have nothing to judge, and
-exceptions, clocks, constrained, sdc, routing, goals, faults and record had not ended. So
-ECO 2 is not yet signed off, and runs/signoff.csv holds no row of it yet. r34 is a fresh clone
+checkout of 74d883e, ends SIGNOFF PASS nyons_fvu_eco2 with 30 checks passing (lock among
+them, with the locked limits beside the clone) and antenna, rebuilt, levels and record with
+nothing to judge, and runs/signoff.csv holds its figures. r34 is a fresh clone
 of f75cca6 built in an empty folder on a new build machine through the GDS and ECO 1, with
 ECO 1's edit report and routed timing equal to r33's, and then pulled forward to 74d883e,
 where ECO 2 ran on ECO 1's routed database. ECO 2 copies the fan-in cone of `inset_last_row`
@@ -67,10 +64,11 @@ Closed:
   pairs in which the previous frame's inset tail must be taken before the next line-0 probe,
   with every pixel compared and no underrun bit allowed, and fails on ECO 1's RTL (775 errors,
   768 wrong pixels and `underrun_inset` in the pair with the gaze below both frames).
-- Sign-off of ECO 2 on r34, as far as its record run had gone (see Status): lock, size,
+- Sign-off of ECO 2 on r34 (record run, SIGNOFF PASS nyons_fvu_eco2): lock, size,
   structure, design, equiv (6 of 6), bench (15 of 15), coverage, crossings, frozen (7 of 7),
   placement, grid, rtl (6 of 6), gatesim (24 of 24), mutants, lvs, macros, drc, parasitics,
-  electrical (19 of 19), slack (54 of 54), corners, power and ir pass. antenna is N/A because
+  electrical (19 of 19), slack (54 of 54), corners, power, ir, exceptions, constrained,
+  clocks (21 of 21), sdc (32 of 32), routing, goals (7 of 7) and faults (9 of 9) pass. antenna is N/A because
   the kit's technology LEF has no antenna rules, and rebuilt because nothing is listed. ECO 1
   alone was signed off on r33 (record and release runs, SIGNOFF PASS nyons_fvu_eco1).
 - Equivalence with `test_mode` compared: ECO 1's and ECO 2's configurations hold only `scan_en`
@@ -84,8 +82,8 @@ Closed:
   `test_mode` at 0 as well.
 - ECO 2's frozen check (r34): no change to ports, pins, pin order, outline, clock tree or
   other placement against ECO 1's routed database beyond the 70 removed cells that the
-  configuration lists (7 of 7). Its goals (at most 70 removed, none moved or resized) had not
-  been judged when the record run was last read. ECO 1's on r33: 32 removed (at most 32),
+  configuration lists (7 of 7), and its goals pass: 70 removed (at most 70), none moved or
+  resized. ECO 1's on r33: 32 removed (at most 32),
   none moved or resized.
 - Hold (signoff, r34 with ECO 2): +3.8 ps at SS, +6.2 ps at TT and +2.5 ps at FF in func and
   bist (`u_half_buffer.g_macro[2].word_y[158]/SI` at FF, a scan input), shift +3.8 / +6.4 /
@@ -290,7 +288,7 @@ design's routed database and a sign-off configuration of its own at the same lim
 ## Targets and results
 
 Figures from RTL commit 5bad727 with ECO 1 and ECO 2. Routed figures are from run r34 with
-ECO 2 (the record run of 74d883e, unfinished, see Status), by `signoff` on its final views and by the
+ECO 2 (the record run of 74d883e, SIGNOFF PASS nyons_fvu_eco2), by `signoff` on its final views and by the
 project's own checks on the same views, unless the row names another source. ECO 1 alone
 (r33) and the frozen design (r29, r31) gave the same figures within 2.3 ps (runs/r34_eco2.rst,
 runs/r33_eco1.rst). Timing is at SS, TT and
@@ -320,14 +318,14 @@ typical-only views.
 | hold cells in macro channels | none (the plan, Floorplan) | 571 of 5,827 | check-channels on the final database, r34 with ECO 2 |
 | macro clock offset (DR-11) | >= 15 ps ahead at FF | 8 of 19 meet it; the half block's macros 6.9 to 108.9 ps behind | the flow's final clock report, r34 with ECO 2 |
 | data slew | <= 320 ps | none over, worst 315.0 ps at SS | signoff electrical and the routed view, r34 with ECO 2 |
-| routing | no overflow, then no violation | no overflow; no router marker; signoff drc passes (routing had not ended in r34's record run); no V1 pair under 23 nm over the whole die (check-v1) | r34 with ECO 2 |
-| static IR drop | <= 3% per rail | 0.91% on VDD and on VSS (static, ideal supplies on the M9 pins) | signoff ir, r33 with ECO 1 (r34's passes; its figures stand in the run's report) |
-| power | | 129.0 mW on the workload run (92.2 mW of it the macros, assumed; clock 15.4 mW, leakage 2.9 mW) | signoff power, r33 with ECO 1 (r34's passes; its figures stand in the run's report) |
-| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,809 at DIRECTIONS 4 (ECO 1's synthesis; 111,619 frozen); ECO 2's size check passes | signoff size, r33 with ECO 1 |
+| routing | no overflow, then no violation | no overflow; no router marker; signoff drc and routing pass; no V1 pair under 23 nm over the whole die (check-v1) | r34 with ECO 2 |
+| static IR drop | <= 3% per rail | 0.91% on VDD and on VSS (static, ideal supplies on the M9 pins) | signoff ir, r34 with ECO 2 |
+| power | | 129.0 mW on the workload run (r33: 92.2 mW of it the macros, assumed; clock 15.4 mW, leakage 2.9 mW) | signoff power, r34 with ECO 2 (total; the parts are r33's) |
+| size | estimate 50,000 cells, corrected by trial synthesis to about 112,000 (limit 224,000) | 111,924 at DIRECTIONS 4 (ECO 2's synthesis; 111,809 ECO 1's, 111,619 frozen) | signoff size, r34 with ECO 2 |
 | coverage | 90% lines and branches | passes (99.85% lines, 99.76% branches on ECO 1's copies) | signoff coverage, r34 with ECO 2 (figures r33) |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20; survivors 17, 22, 96, 102 and 107 change no port in func or bist (design review) | signoff mutants, r34 with ECO 2 |
 | ECO 1 | at most 32 cells removed, none moved or resized | 32 removed, 0 moved, 0 resized; ports, pins, outline and clock tree unchanged | signoff goals and frozen, r33 with ECO 1 |
-| ECO 2 | at most 70 cells removed, none moved or resized | frozen passes (70 removed cells listed, nothing else changed); goals not yet judged | signoff frozen, r34 with ECO 2 |
+| ECO 2 | at most 70 cells removed, none moved or resized | 70 removed, 0 moved, 0 resized | signoff goals and frozen, r34 with ECO 2 |
 
 ## Test command
 
